@@ -87,8 +87,9 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
        RVT buffers the top's tree takes about 490 ps, which with a tile tree of 200 to 250 ps is over
        595 ps.
      - serious
-     - M7 carries only the rise from the pin to the spine. The trunk runs east on M6 at double width and
-       spacing on reserved tracks, with large LVT buffers and LVT named first.
+     - M7 carries only the rise from the pin to the spine. The trunk runs east on M6 at double spacing,
+       with large LVT buffers no more than about 160 µm apart and LVT named first. Its width stays at
+       the minimum, since sign-off's extraction gives a wider wire no less resistance.
      - the project's flat insertion and skew check on the routed hierarchy at SS, and the run record of
        the top's tree
    * - DR-9. A bubble in the middle of a pass
@@ -180,3 +181,14 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - The checks wait for the tile's first reset; they stand outside synthesis, and the tile's netlist
        is unchanged.
      - signoff gatesim of the top, 24 of 24 in a run of that check alone
+   * - P-3. A wider trunk is no faster in sign-off's extraction
+     - The plan's insertion budget of about 300 ps to the farthest tile pin counts on a double-width M6
+       trunk. Sign-off's extraction rules hold one M6 resistance (about 12 ohm/um) whatever the width,
+       so the wide trunk only added capacitance, and the routed trunk of LVT BUFx24 buffers reached the
+       tile pins at 414 to 425 ps (top-route-3), and at 361 to 386 ps with a buffer at least every
+       160 um (top-route-4). With the tile's tree of about 240 ps, the flat insertion is over 595 ps.
+     - serious
+     - The trunk keeps the default width at double spacing and a buffer at least every 160 um, and its
+       14 buffers are SLVT (the ECO stage swaps them on the routed layout, with the same footprint), which
+       takes about 44 ps off every register of the hierarchy.
+     - the project's flat clock check on the routed hierarchy, and the clock tree and routing run records

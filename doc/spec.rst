@@ -618,12 +618,14 @@ top horizontal signal layer, with equal delay to the sixteen tile clock pins. Ea
 at the middle of its spine edge. The top's own registers are clocked to match the tiles' flops, not the
 tile pins, so the whole hierarchy meets one skew figure.
 
-The flow builds the trunk itself (flow/lutmm/clock.tcl): LVT BUFx24 buffers from the pin up to the spine,
-east to the spine's middle, then a binary tree of equal branches to one tap under each column. Each tap
-drives the column's two tile pins and the top's registers nearest to it; the tree builder builds the
-registers' trees below the taps, and a chain of LVT buffers ahead of each register tree delays it by the
-tile's mean internal latency. Clock wires run on M6 and M7, and the trunk's nets have triple width and
-double spacing.
+The flow builds the trunk itself (flow/lutmm/clock.tcl) from LVT BUFx24 buffers: one at the pin, one
+at the spine's west end, one halfway to the spine's middle, one at the middle, one at the middle of each
+half and one tap under each column, so that no wire between two buffers is longer than about 160 µm.
+Each tap drives the column's two tile pins and a root buffer for the top's registers nearest to it. The
+tree builder builds the registers' trees below the roots, and a chain of LVT buffers ahead of each root
+delays its tree by the tile's mean internal latency. A register beside a weight port on the die edge
+gets a root of its own on the spine below it. Clock wires run on M6 and M7, and the trunk's nets have
+double spacing at the default width.
 
 .. list-table::
    :header-rows: 1
@@ -646,9 +648,12 @@ double spacing.
    * - Tile's tree, measured on the routed tile
      - |tile_clock|
 
-The trunk runs on M6 at triple width and double spacing, with large LVT buffers; the kit's deck forbids
-a width that is an even multiple of the minimum on M6 and M7, so double width is not drawn. LVT
-is named first in synthesis, so flops and clock buffers are LVT. On plain M4 with RVT buffers the top's
+The trunk runs on M6 at double spacing. It is not widened, because sign-off's extraction rules hold one
+resistance per layer whatever the width, so a wider wire only adds capacitance, and the kit's deck
+forbids a width that is an even multiple of the minimum on M6 and M7. Without the width, the trunk's 14
+BUFx24 buffers are SLVT: with LVT buffers the tile pins were clocked at 361 to 386 ps at SS, about 80 ps
+over the budget below. The ECO stage swaps them on the routed layout, since the flavours share one
+footprint. LVT is named first in synthesis, so flops and the other clock buffers are LVT. On plain M4 with RVT buffers the top's
 tree took about 490 ps (Coaming-LUTMM design review, DR-8), which with a tile tree of 200 to 250 ps is
 over the limit. The tile's tree is kept compact and stays within its 250 ps. Insertion and skew are
 measured flat over the hierarchy by the project's own script, because the sign-off timing of the top

@@ -30,6 +30,21 @@ tile's registers are estimated as its pin's arrival plus the tile's mean interna
      - about 371
      - 536 / 576 / 632
      - +4.6 / +4.9
+   * - top-cts-4
+     - a buffer halfway to the middle, taps under column pairs, trunk at double spacing only
+     - 448 to 505
+     - 655 / 694 / 824
+     - -0.2 / -43.3
+   * - top-cts-5
+     - as top-cts-4, with a root of their own on the spine for the two registers on the die edge
+     - 448 to 462, slew 158 to 194
+     - 655 / 685 / 717
+     - +0.4 / +5.0
+   * - top-cts-6
+     - as top-cts-5, with the column pairs' level removed and a tap under each column
+     - 417 to 431
+     - 621 / 633 / 667
+     - +2.4 / +5.9
 
 top-cts-1. The stock tree builder reached the tile pins through four long-wire buffers and a three-level
 H-tree in about 415 ps and balanced the registers to the tiles' flops at 640 ps, over the 595 ps limit.
@@ -49,3 +64,24 @@ drives its two tile pins directly and a root buffer for the registers below it, 
 only the registers' trees, and two rounds of padding (BUFx4 at 30 ps, then BUFx2 at 20 ps, rounded
 down) bring each register tree's mean to the tiles'. Setup and hold met after repair, with the spread
 of the top's registers (96 ps) the largest part of the estimated skew.
+
+top-cts-4 to top-cts-6, on the placement of top-route-3. Routed, top-route-3's trunk reached the tile
+pins at 414 to 425 ps at SS, with the registers of the tiles at about 633 ps on average and up to about
+655 ps, over the 595 ps limit. Its extracted parasitics showed two causes. The 320 um run from the spine's
+west end to its middle cost 90 ps of wire and arrived with 270 ps of slew, which made the middle buffer
+take 67 ps. And the triple-width trunk gained nothing: sign-off's extraction rules hold one M6
+resistance, about 12 ohm/um, whatever the width (the longest M6 piece, 9.456 um, read 113.5 ohm), while
+the wide wire no longer fitted between the grid's M2-to-M7 via stacks and took 164 vias between M4 and
+M7 on that run. The trunk now keeps the default width at double spacing and has a buffer halfway to the
+middle.
+
+top-cts-4 also moved the taps up to the column pairs, to save a buffer level. The tree builder then
+clustered u_sequencer.accepted_q[0], which the placer had put beside its weight port on the die's north
+edge, with spine registers 134 um away, at the end of a wire with 142 ps of slew; the register's clock
+came 824 ps after the pin and hold repair stopped at -43 ps on it. Its south twin, accepted_q[1], sits
+on the south edge. A second attempt gave each of the two a root beside it; the roots' long inputs then
+loaded the pair taps, the tile pins read up to 542 ps and 14 padding buffers went in front of each root,
+so it was stopped. In top-cts-5 the two roots stand on the spine below their registers, and the balance
+was met, but the pair taps drove four tile pins of 11.5 fF each over 65 um with 158 to 194 ps of
+estimated slew at the pins. top-cts-6 removed the pair level instead of the column level, so a tap
+under each column drives its two tile pins, and went on to top-route-4 (see the routing record).

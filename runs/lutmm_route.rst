@@ -146,3 +146,50 @@ the clock layers M6 and M7; the router reported no marker for it. The port skew 
 clock pin at the end of the open net. The spacing markers sit at the pclk tree's root net, drawn at
 triple width, where the ECO rerouted its neighbours; the router's own check reported none, and signoff
 notes that it holds nets with a non-default rule to the LEF's spacing.
+
+top-route-4
+===========
+
+The tree of top-cts-6 (a buffer at least every 160 um on the trunk, the trunk at double spacing and
+the default width, taps under each column, the two edge registers on roots of their own), on the
+placement of top-route-3, rebuilt from the clock tree stage on 8 threads. Figures from the stages' own
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock tree
+     - estimate: tile pins 417 to 431 ps, the top's registers 621 / 633 / 667 ps against the tiles'
+       flops at about 640 ps; setup +2.4 ps, hold +5.9 ps after repair
+   * - global route
+     - setup +20.2 ps, hold +5.7 ps
+   * - detailed route
+     - 8,742 violations after the first iteration, 27 after the tenth, 0 after the thirty-fourth
+   * - route repair
+     - setup +21.8 ps, hold -1.3 ps on extracted parasitics
+
+On the extracted parasitics of the routed trunk (the same extraction rules as sign-off's), the tile
+pins were clocked at 360.7 to 386.4 ps at SS, against 414.2 to 425.1 ps in top-route-3, and the top's
+registers at 561.9 / 577.4 / 594.0 ps (min / mean / max). The trunk's stages::
+
+    clock_pin     Y  35.7 ps
+    clock_west    A  51.9   Y  89.5
+    clock_run     A 114.1   Y 156.9   (slew at A 76.5 ps; the 320 um run cost 90 ps and a 270 ps slew before)
+    clock_middle  A 184.6   Y 233.2
+    clock_half_0  A 255.5   Y 301.2
+    clock_column  A 310.2 to 327.1   Y 348.7 to 374.3
+    tile pins     360.7 to 386.4
+
+Each LVT BUFx24 took 38 to 49 ps with 50 to 85 ps of input slew, not the 30 ps that the plan assumed,
+so with the tile's tree of up to about 239 ps the flat insertion would still read about 625 ps. Timed
+on the same parasitics with every trunk buffer swapped, INVx13 gave 350 to 387 ps with 65 to 81 ps of
+slew at the tile pins, and SLVT BUFx24 gave 317.1 to 340.1 ps. The ECO stage now swaps the trunk's 14
+buffers to SLVT, which keeps every wire, since the flavours share one footprint; the top's register
+trees hang below the same taps and move with the tiles.
+
+The first ECO run on this layout stopped in detailed routing, iteration 2, on DRT-1231 ("Pin
+g_tile\[6\].u_tile/cmd_act_data[3] does not have access point"), a tile pin near a new delay cell at
+485.6, 174.2 um. The stage now rips up the nets around every tile pin of a ripped net before routing,
+and again around the named pin if the router stops.

@@ -54,44 +54,20 @@ proc report_tree_balance {} {
     [expr {$top_mean - $tile_mean}] [expr {$all_max - $all_min}]]
 }
 
-# Triple width and double spacing on the clock nets that feed buffers or tile pins, not registers
+# Double spacing on the trunk's nets, at the default width. Sign-off's extraction rules hold one
+# resistance per layer whatever the width, so a wider wire only adds capacitance; at triple width the
+# trunk also no longer fitted between the grid's via stacks on M6 and changed layer 160 times on its
+# longest run (top-route-3). The pin's own net stays at the default rule, since a wider wire meets the
+# M7 pin in jogs that break the rectangle-only rule, and pclk's tree keeps the tree builder's rules.
 proc assign_trunk_rule {} {
   set block [ord::get_db_block]
-  if {[$block findNonDefaultRule clock_3w2s] eq "NULL"} {
-    # Only the trunk's layers: a wider wire on the stacks down to the pins makes jogs that break the
-    # kit's rectangle-only rule on M4 and M5. Triple width, since the deck forbids a width that is an
-    # even multiple of the minimum on M6 and M7 (M6.W.3, M7.W.3).
-    create_ndr -name clock_3w2s -spacing {M6:M7 *2} -width {M6:M7 *3}
+  if {[$block findNonDefaultRule clock_2s] eq "NULL"} {
+    create_ndr -name clock_2s -spacing {M6:M7 *2}
   }
-  set trunks 0
-  set leaves 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    # the pin's own net stays at the default rule: a wider wire meets the M7 pin in jogs that break the
-    # rectangle-only rule
-    set leaf [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master getType] eq "BLOCK"} {
-        continue
-      }
-      if {![string match BUF* [$master getName]]} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      incr leaves
-    } else {
-      assign_ndr -ndr clock_3w2s -net [$net getName]
-      incr trunks
-    }
+  foreach name $::clock_trunk_nets {
+    assign_ndr -ndr clock_2s -net $name
   }
-  puts "clock: $trunks trunk nets at triple width and double spacing, $leaves leaf nets at the default rule"
+  puts "clock: [llength $::clock_trunk_nets] trunk nets at double spacing"
 }
 
 # The tiles' clock pins by column, keyed by the pins' x in database units
@@ -121,11 +97,14 @@ proc add_clock_buffer {name master x y input_net} {
 }
 
 # The planned trunk: from the southwest pin up on M7 to the spine, east along the spine on M6 to its
-# middle, then a binary tree of equal branches to one tap under each column. A buffer stands only at
-# the pin, the spine's west end, the middle and each branch point, since each LVT buffer costs about
-# 30 ps at SS and the wires between them, at triple width, cost less. Each tap drives its column's two
-# tile pins and the root buffer of the top's registers nearest to it, whose tree the tree builder
-# builds. Returns the register roots' nets.
+# middle, to a buffer at the middle of each half, and from there to a tap under each column. A buffer
+# stands at the pin, the spine's west end, halfway to the middle, the middle, each half and each
+# column. Each LVT buffer costs about 30 ps at SS, and a wire of about 320 um between two of them cost
+# 90 ps and a 270 ps slew at the next input (top-route-3), so no run is longer than about 160 um, and
+# the column pairs' level of that run is gone, since it cost a buffer for 80 um of wire. A tap drives
+# its column's two tile pins, whose slew a tap farther away raised to 160 ps in the placement estimate
+# (top-cts-5), and the root buffer of the top's registers under its column, whose tree the tree
+# builder builds. Returns the register roots' nets.
 proc build_clock_trunk {buffer root_buffer spine_y} {
   set block [ord::get_db_block]
   set root_net [$block findNet clk_core]
@@ -150,27 +129,30 @@ proc build_clock_trunk {buffer root_buffer spine_y} {
   }
 
   # rise and run east
+  set ::clock_trunk_nets {}
   set middle [expr {([lindex $column_x 3] + [lindex $column_x 4]) / 2}]
   set net [add_clock_buffer clock_pin $buffer 3.0 1.5 $root_net]
+  lappend ::clock_trunk_nets [$net getName]
   set net [add_clock_buffer clock_west $buffer 3.0 $spine_y $net]
+  lappend ::clock_trunk_nets [$net getName]
+  set net [add_clock_buffer clock_run $buffer [expr {(3.0 + $middle) / 2}] $spine_y $net]
+  lappend ::clock_trunk_nets [$net getName]
   set net [add_clock_buffer clock_middle $buffer $middle $spine_y $net]
+  lappend ::clock_trunk_nets [$net getName]
 
-  # halves, column pairs and columns
-  set level_nets [list $net]
-  foreach level {half pair column} span {4 2 1} {
-    set next_nets {}
-    foreach parent_net $level_nets {
-      set index [llength $next_nets]
-      foreach side {0 1} {
-        set first [expr {($index + $side) * $span}]
-        set x 0.0
-        foreach column [lrange $column_x $first [expr {$first + $span - 1}]] {
-          set x [expr {$x + $column / $span}]
-        }
-        lappend next_nets [add_clock_buffer clock_${level}_[expr {$index + $side}] $buffer $x $spine_y $parent_net]
-      }
+  # halves and columns
+  set level_nets {}
+  foreach half {0 1} {
+    set columns_of_half [lrange $column_x [expr {4 * $half}] [expr {4 * $half + 3}]]
+    set x [expr {([lindex $columns_of_half 0] + [lindex $columns_of_half end]) / 2}]
+    set half_net [add_clock_buffer clock_half_$half $buffer $x $spine_y $net]
+    lappend ::clock_trunk_nets [$half_net getName]
+    foreach column_at $columns_of_half {
+      set column [llength $level_nets]
+      set tap [add_clock_buffer clock_column_$column $buffer $column_at $spine_y $half_net]
+      lappend level_nets $tap
+      lappend ::clock_trunk_nets [$tap getName]
     }
-    set level_nets $next_nets
   }
 
   # tile pins to their column's tap, registers to the root below the nearest tap
@@ -185,17 +167,33 @@ proc build_clock_trunk {buffer root_buffer spine_y} {
       [expr {[lindex $column_x $column] + 2.0}] $spine_y $tap]
     incr column
   }
+  # A register far from the spine, beside a weight port on the die edge, gets a root of its own on the
+  # spine below it, since the tree builder clustered such a register with the spine's registers at the
+  # end of a 134 um wire and a 142 ps slew (top-cts-4). On the spine, the root's chain of padding
+  # buffers stays there too, and the tap's net stays short.
   set counts [lrepeat 8 0]
+  set edge 0
   foreach iterm $sinks {
     if {[[[$iterm getInst] getMaster] getName] eq "lutmm_tile"} {
       continue
     }
-    set x [expr {double([lindex [[$iterm getInst] getLocation] 0]) / [$block getDefUnits]}]
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {double($x) / [$block getDefUnits]}]
+    set y [expr {double($y) / [$block getDefUnits]}]
     set best 0
     for {set column 1} {$column < 8} {incr column} {
       if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $best])} {
         set best $column
       }
+    }
+    if {abs($y - $spine_y) > 40.0} {
+      set net [add_clock_buffer clock_registers_edge_$edge $root_buffer $x $spine_y \
+        [lindex $level_nets $best]]
+      $iterm connect $net
+      lappend roots $net
+      puts [format "trunk: %s at y %.1f um on a root of its own" [[$iterm getInst] getName] $y]
+      incr edge
+      continue
     }
     $iterm connect [lindex $roots $best]
     lset counts $best [expr {[lindex $counts $best] + 1}]
@@ -204,7 +202,7 @@ proc build_clock_trunk {buffer root_buffer spine_y} {
   foreach net $roots {
     lappend names [$net getName]
   }
-  puts [format "trunk: taps at x %s, registers below them %s" \
+  puts [format "trunk: columns at x %s, registers below them %s" \
     [join [lmap x $column_x {format %.1f $x}] " "] [join $counts " "]]
   return $names
 }
@@ -255,10 +253,11 @@ proc mean_arrival {iterms} {
 proc pad_register_trees {taps buffer step} {
   set block [ord::get_db_block]
 
-  # The placement estimate reads the register trees about 30 ps slower against the tile pins than
-  # extraction does (first sign-off run: the top's registers 47 ps ahead of the tiles' flops where this
-  # estimate said 15), so the target is 30 ps later than the tiles' mean
-  set internal [expr {[tile_internal_latency] + 30.0}]
+  # The placement estimate and extraction disagree on the register trees against the tile pins: the
+  # top's registers came out 40 ps ahead of the tiles' flops with no allowance (top-route-2) and 28 ps
+  # behind them with 30 ps (top-route-3), so the target is 10 ps later than the tiles' mean, on the
+  # early side, where it costs no insertion delay
+  set internal [expr {[tile_internal_latency] + 10.0}]
   estimate_parasitics -placement
   set added 0
   foreach tap $taps {
@@ -316,5 +315,5 @@ proc clock_taps {} {
   foreach {x pins} [tile_pins_by_column] {
     lappend taps [[[lindex $pins 0] getNet] getName]
   }
-  return $taps
+  return [lsort -unique $taps]
 }

@@ -5,7 +5,7 @@ source flow/lutmm/clock.tcl
 
 read_checkpoint $build/detail_place.odb
 
-# The trunk as planned, then the registers' trees below its column taps. Clock wires run on M6 and M7,
+# The trunk as planned, then the registers' trees below its column pair taps. Clock wires run on M6 and M7,
 # and are estimated as M6.
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M6-M7
 set_wire_rc -clock -layer M6
@@ -33,7 +33,7 @@ detailed_placement
 pad_register_trees $taps BUFx2_ASAP7_75t_L 20.0
 detailed_placement
 
-# Double width and spacing on every clock net above the leaves
+# Double spacing on the trunk
 assign_trunk_rule
 
 # Follow the leaf buffers along each scan chain

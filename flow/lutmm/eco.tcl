@@ -1,5 +1,6 @@
 # Top ECO on the routed database
 source flow/kit.tcl
+source flow/lutmm/clock.tcl
 
 read_checkpoint $build/route_repair.odb 1
 set block [ord::get_db_block]
@@ -11,6 +12,25 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN
 read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
 report_stage eco_before
+
+# Trunk buffers to SLVT, which share the LVT buffers' footprint and pins, so every wire stays. Sign-off's
+# extraction gives M6 one resistance whatever the width, so the planned wide trunk gains nothing, and
+# with LVT buffers the tile pins were clocked at 361 to 386 ps at SS (top-route-4); SLVT takes about
+# 44 ps off every register of the hierarchy alike, since the top's register trees hang below the same
+# taps.
+set trunk 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(pin|west|run|middle|half_[0-9]+|column_[0-9]+)$} [$inst getName]]
+      && [$inst getMaster] eq [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+    incr trunk
+  }
+}
+if {$trunk != 14} {
+  error "eco: $trunk trunk buffers found, expected 14"
+}
+puts "eco: $trunk trunk buffers now BUFx24_ASAP7_75t_SL"
+report_tree_balance
 
 # Each net's pins with their cells' places, to find the nets that the edits touch or move
 proc net_pins {} {
@@ -77,6 +97,11 @@ proc mend_clock_slew {limit cell} {
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
       set x [expr {$x + double($px) / [llength $pins]}]
       set y [expr {$y + double($py) / [llength $pins]}]
+    }
+    # A buffer beside a single flop, in the neighbouring row, got no wire to it, with no marker
+    # (top-route-3 and top-route-4), so it stands 2 um to the side
+    if {[llength $pins] == 1} {
+      set x [expr {$x + [ord::microns_to_dbu 2.0]}]
     }
     insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins \
       -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
@@ -155,9 +180,92 @@ foreach net [$block getNets] {
 puts "eco: $ripped nets ripped up"
 global_route -end_incremental
 
-detailed_route \
-  -output_drc $build/reports/eco_drc.rpt \
-  -verbose 1
+# Rip up the nets of every pin within 2 um of a named instance pin
+proc rip_around {iterm} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 2.0]
+  set box [$iterm getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set ripped 0
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst_box xMax] < $x0 || [$inst_box xMin] > $x1 || [$inst_box yMax] < $y0 || [$inst_box yMin] > $y1} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin_box [$other getBBox]
+      if {[$pin_box xMax] < $x0 || [$pin_box xMin] > $x1 || [$pin_box yMax] < $y0 || [$pin_box yMin] > $y1} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr ripped
+      }
+    }
+  }
+  return $ripped
+}
+
+# Rip up the nets around the tile pins of every net without wire
+proc rip_around_tile_pins {} {
+  set ripped 0
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  foreach iterm $pins {
+    incr ripped [rip_around $iterm]
+  }
+  puts "eco: [llength $pins] tile pins on nets without wire, $ripped nets around them ripped up"
+}
+
+# The router can stop on a pin that it finds without access point (DRT-1231), on a net that the edits
+# did not touch (top-route-4: a tile's command input near a new delay cell). Ripping up the wires
+# around the pin lets it through, so do that around every tile pin of a ripped net first, and around
+# the named pin, or all of them again, if it stops.
+rip_around_tile_pins
+set log_file [file join $build logs eco.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3} {
+    error "eco: detailed route failed $attempt times: $message"
+  }
+  set pin_name ""
+  if {[file exists $log_file]} {
+    set log [open $log_file]
+    foreach line [split [read $log] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $log
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$pin_name ne "" && $inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    puts "eco: $pin_name without access point, [rip_around $iterm] nets around it ripped up"
+  } else {
+    puts "eco: detailed route stopped ($message), pin not found in the log"
+  }
+  rip_around_tile_pins
+}
 global_connect
 
 # Fail on any net with pins and no wire, which the router can leave without a marker
