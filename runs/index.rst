@@ -130,6 +130,36 @@ figure does not exist at that stage.
      - 
      - 163,651 (with the tiles)
      - `Top clock tree <lutmm_cts.rst>`_
+   * - top-cts-4
+     - top
+     - clock tree (stopped)
+     - -0.2
+     - -0.2
+     - -43.3
+     - 
+     - 
+     - 
+     - `Top clock tree <lutmm_cts.rst>`_
+   * - top-cts-5
+     - top
+     - clock tree (stopped)
+     - +0.4
+     - 0
+     - +5.0
+     - 
+     - 
+     - 
+     - `Top clock tree <lutmm_cts.rst>`_
+   * - top-cts-6
+     - top
+     - clock tree, went on as top-route-4
+     - +2.4
+     - 0
+     - +5.9
+     - 
+     - 
+     - 
+     - `Top clock tree <lutmm_cts.rst>`_
    * - top-route-1
      - top
      - detailed route (stopped)
@@ -152,11 +182,11 @@ figure does not exist at that stage.
      - `Top routing <lutmm_route.rst>`_
    * - top-route-3
      - top
-     - ECO (running)
-     - +17.0 (routed)
+     - GDS, sign-off run
+     - +19.7 (signoff)
      - 0
-     - -4.1 (before the ECO)
+     - +4.2 (signoff)
      - 0
-     - 0 after routing
+     - one open, 27 spacing markers
      - 
      - `Top routing <lutmm_route.rst>`_

@@ -189,7 +189,43 @@ slew at the tile pins, and SLVT BUFx24 gave 317.1 to 340.1 ps. The ECO stage now
 buffers to SLVT, which keeps every wire, since the flavours share one footprint; the top's register
 trees hang below the same taps and move with the tiles.
 
-The first ECO run on this layout stopped in detailed routing, iteration 2, on DRT-1231 ("Pin
-g_tile\[6\].u_tile/cmd_act_data[3] does not have access point"), a tile pin near a new delay cell at
-485.6, 174.2 um. The stage now rips up the nets around every tile pin of a ripped net before routing,
-and again around the named pin if the router stops.
+The ECO stage took five runs on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO run
+     - Change
+     - Result
+   * - 1
+     - trunk to SLVT, clock nets allowed onto M2
+     - stopped in detailed routing, iteration 2, on DRT-1231 ("Pin g_tile\[6\].u_tile/cmd_act_data[3]
+       does not have access point"), on a net that the edits had not touched
+   * - 2
+     - nets around the tile pins of ripped nets ripped up first, and around the named pin after a stop
+     - the same stop, then routed after the retry, with 94 markers left after 64 iterations, and the
+       stage's own check failed on clock_slew_mend_net_016278 without wire
+   * - 3
+     - the slew buffer 2 um beside its flop
+     - the same stop and retry, 94 markers, the same net without wire
+   * - 4
+     - clock nets held to M6 and M7; slew buffer inserted after the incremental global route starts,
+       its net routed as a signal net
+     - 94 markers after iteration 1 again; stopped
+   * - 5
+     - the tree builder's rule replaced by the trunk's on its nets
+     - see below
+
+The unrouted net: a test on the routed database showed that the global router, told of a new net
+after -start_incremental, gives a short net guides on M1 and M2 only, below the clock layers; the
+slew buffers had been inserted before -start_incremental, so their nets had no guide at all, and the
+detailed router leaves a net without guide, or a clock net without a guide on its layers, without wire
+and without marker. This was also the open net of top-route-3.
+
+The markers: a router check of the unchanged routed database (detailed_route on route_repair.odb,
+one iteration) read 77, all Metal Spacing, 38 on M1 and 39 on M2, between VDD or VSS and the nets of
+the register trees' roots (clknet_0_clock_registers_N_out, clock_registers_N_out, clknet_0_pclk). The
+tree builder gives those nets a rule of double spacing on every layer, which the root buffers' own pins
+beside the rails break; the route stage does not report them, the ECO's router cannot clear them. In
+top-route-3 the trunk's rule had replaced it on those nets. The ECO stage now puts the trunk's rule,
+double spacing on M6 and M7 only, on them.

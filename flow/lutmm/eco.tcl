@@ -4,9 +4,9 @@ source flow/lutmm/clock.tcl
 
 read_checkpoint $build/route_repair.odb 1
 set block [ord::get_db_block]
-# Clock nets may use the lower layers here: a new clock net between two neighbouring cells got no wire
-# when held to M6 and M7 (top-route-3)
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+# Clock nets keep the detailed router's layers of the route stage, M4 to M7, which read_checkpoint sets.
+# Held to M6 and M7, or let onto M2, the rerouted roots of the register trees, which carry the tree
+# builder's double-spacing rule, left 94 M1 to M3 markers against the rails (top-route-4).
 
 # Parasitics of the routed wires, extracted before the flavour swaps, which kept every wire
 read_spef -corner slow $build/route.spef
@@ -75,6 +75,21 @@ proc mend_hold {cell margin} {
 set pin_net [$block findNet clk_core]
 $pin_net setNonDefaultRule NULL
 
+# The tree builder's rule doubles the spacing on every layer, down to M1, where the register trees'
+# root buffers' pins beside the rails broke it: the routed database of top-route-4 read 38 M1 and
+# 39 M2 spacing markers in a router check of its own, and the ECO's router could not clear them. Those
+# nets take the trunk's rule, double spacing on M6 and M7 only, under which their wires are clean.
+set trunk_rule [$block findNonDefaultRule clock_2s]
+set relaxed 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR* [$rule getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr relaxed
+  }
+}
+puts "eco: $relaxed nets of the tree builder's rule now at the trunk's rule"
+
 # Clock pins over the clock slew limit (60 ps at TT, about 80 ps at SS): a buffer ahead of them at
 # their middle. The first sign-off run found one leaf of the sequencer's registers at 102 ps (TT), and
 # the same registers 51 ps ahead of the mean, over the port skew limit; the buffer delays them too.
@@ -98,23 +113,27 @@ proc mend_clock_slew {limit cell} {
       set x [expr {$x + double($px) / [llength $pins]}]
       set y [expr {$y + double($py) / [llength $pins]}]
     }
-    # A buffer beside a single flop, in the neighbouring row, got no wire to it, with no marker
-    # (top-route-3 and top-route-4), so it stands 2 um to the side
-    if {[llength $pins] == 1} {
-      set x [expr {$x + [ord::microns_to_dbu 2.0]}]
-    }
     insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins \
       -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
       -buffer_name clock_slew_mend_$mended -net_name clock_slew_mend_net_$mended
+    # The global router gives a short new net guides on M1 and M2 only, below the clock layers, where
+    # the detailed router leaves a clock net without wire and without marker, so the buffer's own net
+    # is routed as a signal net
+    set pin [lindex $pins 0]
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    [$iterm getNet] setSigType SIGNAL
     puts "eco: [llength $pins] clock pins on $net over $limit ps, a $cell ahead of them"
     incr mended
   }
   puts "eco: $mended clock nets mended for slew"
 }
+# Edits from here on are routed incrementally. The slew buffers went in ahead of this in top-route-3
+# and top-route-4, and the global router, never told of their nets, left them without guides and the
+# detailed router without wire.
+global_route -start_incremental
 mend_clock_slew 80.0 BUFx4_ASAP7_75t_L
 
 # Hold at both corners with 5 ps to spare, on the routed parasitics
-global_route -start_incremental
 repair_hold
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells

@@ -18,17 +18,19 @@ scaled down by ImageMagick.
 
 The tile's figures come from its full `signoff run signoff/lutmm_tile.toml --record` on the frozen RTL
 (**SIGNOFF PASS**, 27 checks). The top's come from the sign-off run of top-route-3 (the layout built
-by the flow with the fixes of the first run, at commit 7aa2af9 with the ECO and route repair scripts of
-commits f0d9ef4 and 6eee14d, checked at commit 45419cf), except where a cell names top-route-2, the
-first full run (commit a47d650); the flat hierarchy figures come from the project's own scripts on
+at commit 7aa2af9 with the ECO and route repair scripts of commits f0d9ef4 and 6eee14d, checked at
+commit 45419cf), except where a cell names another run. top-route-4 is the layout with the faster
+clock trunk (commit 9ad9925, ECO stage as committed with this README); its figures come from the flow's
+own reports and from timing its extracted parasitics in OpenSTA, and its sign-off run had not been made
+when this README was written. The flat hierarchy figures come from the project's own scripts on
 top-route-2. Figures are in `runs/signoff.csv`, run records in `runs/`.
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
-| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +19.7 ps, met at SS, TT and FF in both modes (signoff slack, top-route-3) |
-| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +4.2 ps, met in both modes at every corner (top-route-3, after the ECO's delay cells); top-route-2 had -11.9 ps at FF |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | top-route-2: 542.2 to 654.7 ps, **over** |
-| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | top-route-2: 112.5 ps, **over** (tiles' flops 47.2 ps, the top's own 83.5 ps) |
+| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +19.7 ps, met at SS, TT and FF in both modes (signoff slack, top-route-3); top-route-4 +21.8 ps at route repair |
+| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +4.2 ps, met in both modes at every corner (top-route-3, after the ECO's delay cells) |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | top-route-2: 542.2 to 654.7 ps, **over**; top-route-4: tile pins at 317.1 to 340.1 ps with the SLVT trunk (route parasitics), so about 580 ps at the tiles' latest flops, not yet measured flat |
+| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | top-route-2: 112.5 ps, **over**; top-route-4: the top's registers at 517.5 to 547.2 ps against the tiles' flops at about 533 to 556 ps (ECO stage's estimate), not yet measured flat |
 | flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | top-route-2: func SS setup -26.4 ps (weight inputs to the tiles' landing flops), func FF hold -1.7 ps, **missed** |
 | SLVT share | at most 28% of cells | 12.2% | top-route-2: 10.7% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
 | static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 266 mW (top-route-3; feed points in `signoff/lutmm.power.toml`) |
@@ -36,7 +38,7 @@ top-route-2. Figures are in `runs/signoff.csv`, run records in `runs/`.
 | channels between tiles | at most 12 um | | 4.03 um, free of cells |
 | scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | top-route-2: 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
 | cells | about 450,000 in all (LANES = 6 is the allowed value nearest it) | 33,869 placed | top-route-2: 16 x 33,869 + 29,661 = 571,565 in the final netlists |
-| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | top-route-3: one open net (the ECO's clock-slew buffer), 27 M6/M7 spacing markers at the pclk root; DRC see signoff/pending |
+| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | top-route-3: one open net (the ECO's clock-slew buffer), 27 M6/M7 spacing markers at the pclk root; top-route-4: see signoff/pending |
 | sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **not signed off** |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0 (bench, RTL and gate level) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5 |
@@ -62,23 +64,35 @@ each seen to fail on a damaged input; CI in a clean clone in 11 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- **The top is not signed off.** Its first full run (top-route-2) failed drc, routing, slack (hold at
-  FF), clocks, crossings, structure and gatesim. The flow and configuration now fix those, and the run
-  of top-route-3 passes slack, structure, crossings, gatesim, equiv, rtl, power, ir, grid, macros,
-  placement, bench, coverage and mutants. It fails routing, lvs and parasitics on one net that the ECO
-  stage's detailed route left without a wire, and routing on 27 M6/M7 spacing markers at the pclk
-  tree's triple-width root; the ECO stage now lets clock nets use the lower layers and fails on a net
-  without a wire, but was not run again. `signoff/pending` lists every miss with its figure.
-- **Clock insertion and skew over the hierarchy miss** (654.7 ps against 595, 112.5 ps against 100 on
-  top-route-2). The trunk reaches the tile pins in about 390 to 440 ps at SS through six LVT buffers of
-  about 30 ps each; the padding of the top's register trees was 47 ps short of the tiles' flops. The
-  flow now pads 30 ps later and widens the trunk to triple width; whether that meets 595 ps is not
-  measured yet.
+- **The top is not signed off.** The sign-off run of top-route-3 passes slack, structure, crossings,
+  gatesim, equiv, rtl, power, ir, grid, macros, placement, bench, coverage and mutants, and fails
+  routing, lvs and parasitics on one net that the ECO stage left without a wire, and routing on 27
+  M6/M7 spacing markers at the pclk tree's triple-width root. top-route-4 rebuilds the top from the
+  clock tree with a faster trunk (below). Its ECO stage needed five runs: the slew buffer's net had no
+  wire because the buffer went in before the incremental global route started, which was also
+  top-route-3's open net, and the router could not clear 77 to 94 M1 and M2 spacing markers that come
+  from the tree builder's double-spacing rule on the register trees' roots, which the stage now
+  replaces. Its sign-off run had not been made at this commit.
+- **Clock insertion and skew over the hierarchy** were over on top-route-2 (654.7 ps against 595,
+  112.5 ps against 100). Sign-off's extraction gives M6 one resistance at any width, so the planned wide
+  trunk gained nothing (design review P-3). top-route-4 has a buffer at least every 160 um, taps under
+  each column and its 14 trunk buffers in SLVT, which brings the tile pins from 414 to 425 ps
+  (top-route-3) to 317 to 340 ps at SS on the routed parasitics; with the tile's tree of up to about
+  240 ps that is about 580 ps, not yet measured flat.
+- **Flat timing over the hierarchy misses** on top-route-2 (func SS -26.4 ps on the weight inputs, func
+  FF hold -1.7 ps). The port budgets count from a register at the mean clock arrival, and OpenSTA
+  derates the whole clock path of that register and of the tile's landing flop by 5% without credit for
+  their common part (about 63 ps), while the input path carries three HB4 delay cells (about 340 ps at
+  SS), two from the top's hold repair and one from the tile's.
+- `make signoff` has not been run end to end from a clean checkout.
 - Mutant 28 of the top's mutant draw (a table clock gate's inverted clock) survives: it moves one
   group's table writes half a cycle earlier, and no valid read meets a write of that bank within two
   edges, so it is not visible at the ports in functional use. It is listed, not answered.
-- Weaknesses: the tile's head_bank register drives the whole bank multiplexer, its tightest path; the
-  top's placement regions pick their flops by name; the flat clock check counts the clock gates' own
+- Weaknesses: the ECO stage's detailed route stops once on DRT-1231 at g_tile[6]/cmd_act_data[3] in
+  every run on top-route-4 and passes after ripping up around the pin, which costs about 15 minutes;
+  the clock tree stage still gives the register trees' roots the tree builder's rule on every layer and
+  builds the trunk in LVT, which the ECO stage changes; the tile's head_bank register drives the whole
+  bank multiplexer, its tightest path; the top's placement regions pick their flops by name; the flat clock check counts the clock gates' own
   clock pins toward insertion but not skew (counted, the tile's skew reads 132.8 ps), which also
   explains most of the 160 ps that the tile flow's report_clock_skew printed; the flow's own drop
   analysis (`make top-ir`) leaves out the tiles' current, since their Liberty carries no power.
