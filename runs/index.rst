@@ -190,3 +190,13 @@ figure does not exist at that stage.
      - one open, 27 spacing markers
      - 
      - `Top routing <lutmm_route.rst>`_
+   * - top-route-4
+     - top
+     - GDS, sign-off run started
+     - +24.9 (final stage)
+     - 0
+     - +4.6 (final stage)
+     - 0
+     - 16 router markers after the ECO
+     - 
+     - `Top routing <lutmm_route.rst>`_

@@ -213,8 +213,11 @@ The ECO stage took five runs on this layout:
        its net routed as a signal net
      - 94 markers after iteration 1 again; stopped
    * - 5
-     - the tree builder's rule replaced by the trunk's on its nets
-     - see below
+     - the tree builder's rule replaced by the trunk's on its 18 nets
+     - 444 markers after the first iteration and 17 after the second, then the same stop and retry;
+       672, 59, 39, 20 and 16 markers, and 16 left after iteration 64 (M3 shorts between VDD or VSS and
+       signal nets beside the grid's via stacks, one cut spacing, five rechecks); every net wired.
+       Fill, final and GDS followed: setup +24.9 ps, hold +4.6 ps in the final stage's report
 
 The unrouted net: a test on the routed database showed that the global router, told of a new net
 after -start_incremental, gives a short net guides on M1 and M2 only, below the clock layers; the
@@ -229,3 +232,15 @@ tree builder gives those nets a rule of double spacing on every layer, which the
 beside the rails break; the route stage does not report them, the ECO's router cannot clear them. In
 top-route-3 the trunk's rule had replaced it on those nets. The ECO stage now puts the trunk's rule,
 double spacing on M6 and M7 only, on them.
+
+The project's flat clock check (checks/flat_clock.tcl, ``make check-flat-clock-top`` with the top's
+netlist and parasitics taken from the flow's final stage) on top-route-4::
+
+    SS  flat clock: clk_core registers            91090 pins, insertion 482.7 to 558.4 ps, skew 75.7 ps
+        flat clock: clk_core registers in tiles   87872 pins, insertion 507.1 to 558.4 ps, skew 51.3 ps
+        flat clock: clk_core registers of the top   3218 pins, insertion 482.7 to 530.3 ps, skew 47.5 ps
+    FF  flat clock: clk_core registers            91090 pins, insertion 334.4 to 397.1 ps, skew 62.7 ps
+
+Both limits are met at SS (595 ps, 100 ps), against 654.7 ps and 112.5 ps on top-route-2. The latest
+register is a tile's lane register, the earliest a spine register of the first column pair.
+

@@ -17,20 +17,19 @@ scaled down by ImageMagick.
 ## Targets and results
 
 The tile's figures come from its full `signoff run signoff/lutmm_tile.toml --record` on the frozen RTL
-(**SIGNOFF PASS**, 27 checks). The top's come from the sign-off run of top-route-3 (the layout built
-at commit 7aa2af9 with the ECO and route repair scripts of commits f0d9ef4 and 6eee14d, checked at
-commit 45419cf), except where a cell names another run. top-route-4 is the layout with the faster
-clock trunk (commit 9ad9925, ECO stage as committed with this README); its figures come from the flow's
-own reports and from timing its extracted parasitics in OpenSTA, and its sign-off run had not been made
-when this README was written. The flat hierarchy figures come from the project's own scripts on
-top-route-2. Figures are in `runs/signoff.csv`, run records in `runs/`.
+(**SIGNOFF PASS**, 27 checks). The top's come from top-route-3's sign-off run (the layout built at
+commit 7aa2af9 with the ECO and route repair scripts of commits f0d9ef4 and 6eee14d, checked at commit
+45419cf) unless a cell names top-route-4, the layout with the faster clock trunk (commit 9ad9925 with
+the ECO stage of commit df9470a), whose figures come from the flow's reports and the project's flat
+clock check; its sign-off run was still running when this README was written. Figures are in
+`runs/signoff.csv`, run records in `runs/`.
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
 | clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +19.7 ps, met at SS, TT and FF in both modes (signoff slack, top-route-3); top-route-4 +21.8 ps at route repair |
 | hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +4.2 ps, met in both modes at every corner (top-route-3, after the ECO's delay cells) |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | top-route-2: 542.2 to 654.7 ps, **over**; top-route-4: tile pins at 317.1 to 340.1 ps with the SLVT trunk (route parasitics), so about 580 ps at the tiles' latest flops, not yet measured flat |
-| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | top-route-2: 112.5 ps, **over**; top-route-4: the top's registers at 517.5 to 547.2 ps against the tiles' flops at about 533 to 556 ps (ECO stage's estimate), not yet measured flat |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | top-route-4: 482.7 to 558.4 ps, met (checks/flat_clock.tcl on the flow's final netlist and parasitics); top-route-2 had 542.2 to 654.7 ps |
+| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | top-route-4: 75.7 ps at SS, met (tiles' flops 51.3 ps, the top's own 47.5 ps); top-route-2 had 112.5 ps |
 | flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | top-route-2: func SS setup -26.4 ps (weight inputs to the tiles' landing flops), func FF hold -1.7 ps, **missed** |
 | SLVT share | at most 28% of cells | 12.2% | top-route-2: 10.7% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
 | static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 266 mW (top-route-3; feed points in `signoff/lutmm.power.toml`) |
@@ -64,21 +63,22 @@ each seen to fail on a damaged input; CI in a clean clone in 11 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- **The top is not signed off.** The sign-off run of top-route-3 passes slack, structure, crossings,
-  gatesim, equiv, rtl, power, ir, grid, macros, placement, bench, coverage and mutants, and fails
-  routing, lvs and parasitics on one net that the ECO stage left without a wire, and routing on 27
-  M6/M7 spacing markers at the pclk tree's triple-width root. top-route-4 rebuilds the top from the
-  clock tree with a faster trunk (below). Its ECO stage needed five runs: the slew buffer's net had no
-  wire because the buffer went in before the incremental global route started, which was also
-  top-route-3's open net, and the router could not clear 77 to 94 M1 and M2 spacing markers that come
-  from the tree builder's double-spacing rule on the register trees' roots, which the stage now
-  replaces. Its sign-off run had not been made at this commit.
+- **The top is not signed off.** top-route-3's sign-off run failed routing, lvs and parasitics on one
+  net that the ECO stage left without a wire, and routing on 27 spacing markers at the pclk tree's
+  triple-width root. top-route-4 rebuilds the top from the clock tree with a faster trunk (below); its
+  ECO stage needed five runs (the slew buffer's net had no guide, since the buffer went in before the
+  incremental global route started, and the tree builder's double-spacing rule on M1 and M2 left
+  spacing markers that the router could not clear). Its sign-off run, still running when this README
+  was written, had passed slack (36 items), structure, crossings, equiv, electrical, corners, power,
+  bench, gatesim, coverage, rtl, grid and macros, and routing, lvs and parasitics failed only because
+  their pending rows had nothing left under them; those rows are removed, and drc, clocks, ir and
+  mutants had not reported.
 - **Clock insertion and skew over the hierarchy** were over on top-route-2 (654.7 ps against 595,
   112.5 ps against 100). Sign-off's extraction gives M6 one resistance at any width, so the planned wide
   trunk gained nothing (design review P-3). top-route-4 has a buffer at least every 160 um, taps under
-  each column and its 14 trunk buffers in SLVT, which brings the tile pins from 414 to 425 ps
-  (top-route-3) to 317 to 340 ps at SS on the routed parasitics; with the tile's tree of up to about
-  240 ps that is about 580 ps, not yet measured flat.
+  each column and its 14 trunk buffers in SLVT, and measures 482.7 to 558.4 ps and 75.7 ps of skew at
+  SS flat, and 62.7 ps of skew at FF; the TT session of the check was still running when this README
+  was written, so the row stays.
 - **Flat timing over the hierarchy misses** on top-route-2 (func SS -26.4 ps on the weight inputs, func
   FF hold -1.7 ps). The port budgets count from a register at the mean clock arrival, and OpenSTA
   derates the whole clock path of that register and of the tile's landing flop by 5% without credit for
