@@ -192,11 +192,11 @@ figure does not exist at that stage.
      - `Top routing <lutmm_route.rst>`_
    * - top-route-4
      - top
-     - GDS, sign-off run started
-     - +24.9 (final stage)
+     - GDS, sign-off run
+     - +20.3 (signoff)
      - 0
-     - +4.6 (final stage)
+     - +5.9 (signoff)
      - 0
-     - 16 router markers after the ECO
+     - 0 judged (drc passes), 16 router markers after the ECO
      - 
      - `Top routing <lutmm_route.rst>`_

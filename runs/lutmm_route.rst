@@ -244,3 +244,22 @@ netlist and parasitics taken from the flow's final stage) on top-route-4::
 Both limits are met at SS (595 ps, 100 ps), against 654.7 ps and 112.5 ps on top-route-2. The latest
 register is a tile's lane register, the earliest a spine register of the first column pair.
 
+Sign-off of top-route-4 (``signoff run signoff/lutmm.toml --record -j 11``, with drc, at commit
+df9470a; 28 minutes, drc the longest at 1,674 s). The verdict line read::
+
+    SIGNOFF FAIL lutmm (not signed off): 24 passed; failed: routing, drc, lvs, parasitics;
+    open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+routing, drc, lvs and parasitics failed only on pending rows of top-route-3's misses under which
+nothing failed any more ("nothing fails under the pending row lutmm:drc: remove the row"); drc ran the
+deck on 416 of the die's 2,080 windows and judged none of the 19 rules that stock blocks break too.
+Those rows are removed. Figures: setup +20.3 ps, hold +5.9 ps, power 266.1 mW, 25,676 timed
+endpoints. The one miss::
+
+    fail slew/func/TT: 68.507 ps (at most 60), u_sequencer.accepted_q[1]$_SDFF_PP0_/CLK; 1 of 3381 pins over
+    fail slew/shift/TT: 68.507 ps (at most 60), u_sequencer.accepted_q[1]$_SDFF_PP0_/CLK; 1 of 3381 pins over
+
+The register sits beside its weight port on the die's south edge, 158 um from its root on the spine.
+Its slew was 71.1 ps at SS on the final parasitics, under the ECO stage's bar of 80 ps, and the wire
+sets it, so TT reads nearly the same. The bar is now 55 ps at SS, over which only that pin stood.
+

@@ -90,9 +90,12 @@ foreach net [$block getNets] {
 }
 puts "eco: $relaxed nets of the tree builder's rule now at the trunk's rule"
 
-# Clock pins over the clock slew limit (60 ps at TT, about 80 ps at SS): a buffer ahead of them at
-# their middle. The first sign-off run found one leaf of the sequencer's registers at 102 ps (TT), and
-# the same registers 51 ps ahead of the mean, over the port skew limit; the buffer delays them too.
+# Clock pins over the clock slew limit (60 ps at TT): a buffer ahead of them at their middle. On the
+# routed clock nets the slew at SS is about that at TT, since the wire sets it, so the bar is 55 ps at
+# SS: top-route-4's sign-off read 68.5 ps at TT on u_sequencer.accepted_q[1], whose 70 ps at SS the
+# stage's earlier bar of 80 ps let through. The first sign-off run found one leaf of the sequencer's
+# registers at 102 ps (TT), and the same registers 51 ps ahead of the mean, over the port skew limit;
+# the buffer delays them too.
 proc mend_clock_slew {limit cell} {
   set loads {}
   foreach pin [all_registers -clock_pins] {
@@ -131,7 +134,7 @@ proc mend_clock_slew {limit cell} {
 # and top-route-4, and the global router, never told of their nets, left them without guides and the
 # detailed router without wire.
 global_route -start_incremental
-mend_clock_slew 80.0 BUFx4_ASAP7_75t_L
+mend_clock_slew 55.0 BUFx4_ASAP7_75t_L
 
 # Hold at both corners with 5 ps to spare, on the routed parasitics
 repair_hold

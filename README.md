@@ -17,28 +17,26 @@ scaled down by ImageMagick.
 ## Targets and results
 
 The tile's figures come from its full `signoff run signoff/lutmm_tile.toml --record` on the frozen RTL
-(**SIGNOFF PASS**, 27 checks). The top's come from top-route-3's sign-off run (the layout built at
-commit 7aa2af9 with the ECO and route repair scripts of commits f0d9ef4 and 6eee14d, checked at commit
-45419cf) unless a cell names top-route-4, the layout with the faster clock trunk (commit 9ad9925 with
-the ECO stage of commit df9470a), whose figures come from the flow's reports and the project's flat
-clock check; its sign-off run was still running when this README was written. Figures are in
+(**SIGNOFF PASS**, 27 checks). The top's come from the full sign-off run of top-route-4 (the layout
+built with the clock trunk of commit 9ad9925 and the ECO stage of commit df9470a, checked at that
+commit) and the project's own checks on it, unless a cell names another run. Figures are in
 `runs/signoff.csv`, run records in `runs/`.
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
-| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +19.7 ps, met at SS, TT and FF in both modes (signoff slack, top-route-3); top-route-4 +21.8 ps at route repair |
-| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +4.2 ps, met in both modes at every corner (top-route-3, after the ECO's delay cells) |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | top-route-4: 482.7 to 558.4 ps, met (checks/flat_clock.tcl on the flow's final netlist and parasitics); top-route-2 had 542.2 to 654.7 ps |
-| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | top-route-4: 75.7 ps at SS, met (tiles' flops 51.3 ps, the top's own 47.5 ps); top-route-2 had 112.5 ps |
+| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +20.3 ps, met at SS, TT and FF in both modes (signoff slack, 36 of 36) |
+| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.9 ps, met in both modes at every corner |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 482.7 to 558.4 ps, met (checks/flat_clock.tcl on the flow's final netlist and parasitics); top-route-2 had 654.7 ps |
+| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 75.7 ps at SS, 62.7 ps at FF, 67.3 ps at TT, met; top-route-2 had 112.5 ps |
 | flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | top-route-2: func SS setup -26.4 ps (weight inputs to the tiles' landing flops), func FF hold -1.7 ps, **missed** |
 | SLVT share | at most 28% of cells | 12.2% | top-route-2: 10.7% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
-| static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 266 mW (top-route-3; feed points in `signoff/lutmm.power.toml`) |
+| static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 266.1 mW (feed points in `signoff/lutmm.power.toml`) |
 | tile utilization and outline | 54%, about 1:1.7 | 54.1%, 76.9 x 129.6 um (1:1.69) | |
 | channels between tiles | at most 12 um | | 4.03 um, free of cells |
 | scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | top-route-2: 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
 | cells | about 450,000 in all (LANES = 6 is the allowed value nearest it) | 33,869 placed | top-route-2: 16 x 33,869 + 29,661 = 571,565 in the final netlists |
-| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | top-route-3: one open net (the ECO's clock-slew buffer), 27 M6/M7 spacing markers at the pclk root; top-route-4: see signoff/pending |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **not signed off** |
+| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass but for top-route-3's pending rows, now removed; the ECO's router left 16 markers of its own, which sign-off's checks do not report |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **not signed off**: one clock pin at 68.5 ps of slew at TT (limit 60), u_sequencer.accepted_q[1] |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0 (bench, RTL and gate level) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5 |
 
@@ -63,22 +61,14 @@ each seen to fail on a damaged input; CI in a clean clone in 11 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- **The top is not signed off.** top-route-3's sign-off run failed routing, lvs and parasitics on one
-  net that the ECO stage left without a wire, and routing on 27 spacing markers at the pclk tree's
-  triple-width root. top-route-4 rebuilds the top from the clock tree with a faster trunk (below); its
-  ECO stage needed five runs (the slew buffer's net had no guide, since the buffer went in before the
-  incremental global route started, and the tree builder's double-spacing rule on M1 and M2 left
-  spacing markers that the router could not clear). Its sign-off run, still running when this README
-  was written, had passed slack (36 items), structure, crossings, equiv, electrical, corners, power,
-  bench, gatesim, coverage, rtl, grid and macros, and routing, lvs and parasitics failed only because
-  their pending rows had nothing left under them; those rows are removed, and drc, clocks, ir and
-  mutants had not reported.
-- **Clock insertion and skew over the hierarchy** were over on top-route-2 (654.7 ps against 595,
-  112.5 ps against 100). Sign-off's extraction gives M6 one resistance at any width, so the planned wide
-  trunk gained nothing (design review P-3). top-route-4 has a buffer at least every 160 um, taps under
-  each column and its 14 trunk buffers in SLVT, and measures 482.7 to 558.4 ps and 75.7 ps of skew at
-  SS flat, and 62.7 ps of skew at FF; the TT session of the check was still running when this README
-  was written, so the row stays.
+- **The top is not signed off.** The full sign-off run of top-route-4 passes every check but clocks,
+  where one register's clock pin, u_sequencer.accepted_q[1] beside its weight port on the south edge,
+  reads 68.5 ps of slew at TT (limit 60) at the end of a 158 um wire; routing, drc, lvs and parasitics
+  failed only on pending rows of top-route-3 with nothing left under them, now removed. The ECO
+  stage's slew bar let that pin through at 71.1 ps at SS; it is now 55 ps, and that ECO was running
+  when this README was written. top-route-3's open net came from the ECO's slew buffer going in before
+  the incremental global route started, and top-route-4's ECO also had to replace the tree builder's
+  double-spacing rule on M1 and M2, whose markers its router could not clear.
 - **Flat timing over the hierarchy misses** on top-route-2 (func SS -26.4 ps on the weight inputs, func
   FF hold -1.7 ps). The port budgets count from a register at the mean clock arrival, and OpenSTA
   derates the whole clock path of that register and of the tile's landing flop by 5% without credit for
