@@ -28,7 +28,7 @@ commit) and the project's own checks on it, unless a cell names another run. Fig
 | hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.9 ps, met in both modes at every corner |
 | clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 482.7 to 558.4 ps, met (checks/flat_clock.tcl on the flow's final netlist and parasitics); top-route-2 had 654.7 ps |
 | clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 75.7 ps at SS, 62.7 ps at FF, 67.3 ps at TT, met; top-route-2 had 112.5 ps |
-| flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | top-route-2: func SS setup -26.4 ps (weight inputs to the tiles' landing flops), func FF hold -1.7 ps, **missed** |
+| flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | func SS setup -17.3 ps on 2 endpoints (act_valid to the distributor), **missed**; func FF hold +2.3 ps, shift met at SS and FF; top-route-2 had -26.4 ps on 286 endpoints |
 | SLVT share | at most 28% of cells | 12.2% | top-route-2: 10.7% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
 | static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 266.1 mW (feed points in `signoff/lutmm.power.toml`) |
 | tile utilization and outline | 54%, about 1:1.7 | 54.1%, 76.9 x 129.6 um (1:1.69) | |
@@ -69,11 +69,12 @@ Open, each listed in `signoff/pending` with its figure:
   when this README was written. top-route-3's open net came from the ECO's slew buffer going in before
   the incremental global route started, and top-route-4's ECO also had to replace the tree builder's
   double-spacing rule on M1 and M2, whose markers its router could not clear.
-- **Flat timing over the hierarchy misses** on top-route-2 (func SS -26.4 ps on the weight inputs, func
-  FF hold -1.7 ps). The port budgets count from a register at the mean clock arrival, and OpenSTA
-  derates the whole clock path of that register and of the tile's landing flop by 5% without credit for
-  their common part (about 63 ps), while the input path carries three HB4 delay cells (about 340 ps at
-  SS), two from the top's hold repair and one from the tile's.
+- **Flat timing over the hierarchy misses** on top-route-4 by 17.3 ps at func SS on two endpoints
+  (act_valid to u_distributor.beat_q, through a delay cell of the ECO's hold repair), against -26.4 ps
+  on 286 endpoints of top-route-2; hold and shift mode are met. The port budgets count from a register
+  at the mean clock arrival, a tile's register when the whole hierarchy is flat, and OpenSTA derates
+  the whole clock path of that register and of the capturing flop by 5% without credit for their
+  common part.
 - `make signoff` has not been run end to end from a clean checkout.
 - Mutant 28 of the top's mutant draw (a table clock gate's inverted clock) survives: it moves one
   group's table writes half a cycle earlier, and no valid read meets a write of that bank within two
