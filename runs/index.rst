@@ -200,3 +200,13 @@ figure does not exist at that stage.
      - 0 judged (drc passes), 16 router markers after the ECO
      - 
      - `Top routing <lutmm_route.rst>`_
+   * - top-route-5
+     - top
+     - GDS, sign-off run
+     - +20.2 (signoff)
+     - 0
+     - +5.9 (signoff)
+     - 0
+     - 0 judged (drc passes), 16 router markers after the ECO
+     - 
+     - `Top routing <lutmm_route.rst>`_

@@ -263,3 +263,23 @@ The register sits beside its weight port on the die's south edge, 158 um from it
 Its slew was 71.1 ps at SS on the final parasitics, under the ECO stage's bar of 80 ps, and the wire
 sets it, so TT reads nearly the same. The bar is now 55 ps at SS, over which only that pin stood.
 
+top-route-5
+===========
+
+top-route-4's routed database through route repair, with the ECO stage's slew bar at 55 ps at SS
+(commit 29bd4a0). The stage buffered both edge registers' clock pins, hit the same DRT-1231 stop and
+retry, and left the same 16 router markers; final stage: setup +24.7 ps, hold +4.6 ps. The flat clock
+check read the same figures as top-route-4 at SS, FF and TT (482.7 to 558.4 ps, skew 75.7, 62.7 and
+67.3 ps).
+
+Its first full sign-off run (``--record -j 14``, commit 29bd4a0 with the top-route-4 rows removed)::
+
+    SIGNOFF FAIL lutmm (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna,
+    rebuilt, faults, record
+    FAIL  clocks       16 of 17 items passed, 1210 s
+            fail pending/*: nothing fails under the pending row lutmm:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 1310 s
+
+Every check passed; clocks failed only on its pending row, which had been written for top-route-4's
+slew and is removed. Figures: setup +20.2 ps, hold +5.9 ps, power 266.1 mW, 25,676 timed endpoints.
+

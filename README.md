@@ -17,26 +17,26 @@ scaled down by ImageMagick.
 ## Targets and results
 
 The tile's figures come from its full `signoff run signoff/lutmm_tile.toml --record` on the frozen RTL
-(**SIGNOFF PASS**, 27 checks). The top's come from the full sign-off run of top-route-4 (the layout
-built with the clock trunk of commit 9ad9925 and the ECO stage of commit df9470a, checked at that
-commit) and the project's own checks on it, unless a cell names another run. Figures are in
-`runs/signoff.csv`, run records in `runs/`.
+(**SIGNOFF PASS**, 27 checks). The top's come from the full sign-off runs of top-route-5 (the layout
+built with the clock trunk of commit 9ad9925 and the ECO stage of commit 29bd4a0, checked at commits
+29bd4a0 and 4b11521) and the project's own checks on it, unless a cell names another run. Figures are
+in `runs/signoff.csv`, run records in `runs/`.
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
-| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +20.3 ps, met at SS, TT and FF in both modes (signoff slack, 36 of 36) |
+| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +20.2 ps, met at SS, TT and FF in both modes (signoff slack, 36 of 36) |
 | hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.9 ps, met in both modes at every corner |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 482.7 to 558.4 ps, met (checks/flat_clock.tcl on the flow's final netlist and parasitics); top-route-2 had 654.7 ps |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 482.7 to 558.4 ps, met (checks/flat_clock.tcl on the flow's final netlist and parasitics, top-route-4 and top-route-5 alike); top-route-2 had 654.7 ps |
 | clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 75.7 ps at SS, 62.7 ps at FF, 67.3 ps at TT, met; top-route-2 had 112.5 ps |
-| flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | func SS setup -17.3 ps on 2 endpoints (act_valid to the distributor), **missed**; func FF hold +2.3 ps, shift met at SS and FF; top-route-2 had -26.4 ps on 286 endpoints |
+| flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | top-route-4: func SS setup -17.3 ps on 2 endpoints (act_valid to the distributor), **missed**; func FF hold +2.3 ps, shift met at SS and FF; top-route-2 had -26.4 ps on 286 endpoints |
 | SLVT share | at most 28% of cells | 12.2% | top-route-2: 10.7% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
 | static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 266.1 mW (feed points in `signoff/lutmm.power.toml`) |
 | tile utilization and outline | 54%, about 1:1.7 | 54.1%, 76.9 x 129.6 um (1:1.69) | |
 | channels between tiles | at most 12 um | | 4.03 um, free of cells |
 | scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | top-route-2: 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
 | cells | about 450,000 in all (LANES = 6 is the allowed value nearest it) | 33,869 placed | top-route-2: 16 x 33,869 + 29,661 = 571,565 in the final netlists |
-| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass but for top-route-3's pending rows, now removed; the ECO's router left 16 markers of its own, which sign-off's checks do not report |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **not signed off**: one clock pin at 68.5 ps of slew at TT (limit 60), u_sequencer.accepted_q[1] |
+| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the ECO's router left 16 markers of its own, which sign-off's checks do not report |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | every check passes (28); the first run's verdict was FAIL only on a pending row with nothing under it, now removed, and the run for the verdict was in progress at this commit |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0 (bench, RTL and gate level) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5 |
 
@@ -61,14 +61,14 @@ each seen to fail on a damaged input; CI in a clean clone in 11 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- **The top is not signed off.** The full sign-off run of top-route-4 passes every check but clocks,
-  where one register's clock pin, u_sequencer.accepted_q[1] beside its weight port on the south edge,
-  reads 68.5 ps of slew at TT (limit 60) at the end of a 158 um wire; routing, drc, lvs and parasitics
-  failed only on pending rows of top-route-3 with nothing left under them, now removed. The ECO
-  stage's slew bar let that pin through at 71.1 ps at SS; it is now 55 ps, and that ECO was running
-  when this README was written. top-route-3's open net came from the ECO's slew buffer going in before
-  the incremental global route started, and top-route-4's ECO also had to replace the tree builder's
-  double-spacing rule on M1 and M2, whose markers its router could not clear.
+- **The top's sign-off verdict.** The first full run of top-route-5 passed all 28 checks that apply,
+  and read SIGNOFF FAIL only because the pending row written for top-route-4's one clock-pin slew had
+  nothing left under it; the row is removed, and the run that gives the verdict was in progress at
+  this commit. top-route-4's run failed clocks on that slew (68.5 ps at TT at u_sequencer.accepted_q[1],
+  limit 60), which the ECO stage's lower bar (55 ps at SS) mended. top-route-3's open net came from the
+  ECO's slew buffer going in before the incremental global route started, and top-route-4's ECO also
+  replaced the tree builder's double-spacing rule on M1 and M2, whose markers its router could not
+  clear.
 - **Flat timing over the hierarchy misses** on top-route-4 by 17.3 ps at func SS on two endpoints
   (act_valid to u_distributor.beat_q, through a delay cell of the ECO's hold repair), against -26.4 ps
   on 286 endpoints of top-route-2; hold and shift mode are met. The port budgets count from a register
