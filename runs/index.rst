@@ -202,7 +202,7 @@ figure does not exist at that stage.
      - `Top routing <lutmm_route.rst>`_
    * - top-route-5
      - top
-     - GDS, sign-off run
+     - GDS, SIGNOFF PASS
      - +20.2 (signoff)
      - 0
      - +5.9 (signoff)

@@ -283,3 +283,9 @@ Its first full sign-off run (``--record -j 14``, commit 29bd4a0 with the top-rou
 Every check passed; clocks failed only on its pending row, which had been written for top-route-4's
 slew and is removed. Figures: setup +20.2 ps, hold +5.9 ps, power 266.1 mW, 25,676 timed endpoints.
 
+The run for the verdict, with the row removed (``--record -j 15``, commit 2e6e819, 24 minutes)::
+
+    SIGNOFF PASS lutmm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures as in the first run: setup +20.2 ps, hold +5.9 ps, power 266.1 mW, 25,676 timed endpoints.
+

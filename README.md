@@ -17,9 +17,10 @@ scaled down by ImageMagick.
 ## Targets and results
 
 The tile's figures come from its full `signoff run signoff/lutmm_tile.toml --record` on the frozen RTL
-(**SIGNOFF PASS**, 27 checks). The top's come from the full sign-off runs of top-route-5 (the layout
-built with the clock trunk of commit 9ad9925 and the ECO stage of commit 29bd4a0, checked at commits
-29bd4a0 and 4b11521) and the project's own checks on it, unless a cell names another run. Figures are
+(**SIGNOFF PASS**, 27 checks). The top's come from the full `signoff run signoff/lutmm.toml --record`
+of top-route-5 (**SIGNOFF PASS**, 29 checks; the layout built with the clock trunk of commit 9ad9925
+and the ECO stage of commit 29bd4a0, checked at commit 2e6e819) and the project's own checks on it,
+unless a cell names another run. Figures are
 in `runs/signoff.csv`, run records in `runs/`.
 
 | target | limit | tile (routed) | top (routed) |
@@ -36,7 +37,7 @@ in `runs/signoff.csv`, run records in `runs/`.
 | scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | top-route-2: 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
 | cells | about 450,000 in all (LANES = 6 is the allowed value nearest it) | 33,869 placed | top-route-2: 16 x 33,869 + 29,661 = 571,565 in the final netlists |
 | DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the ECO's router left 16 markers of its own, which sign-off's checks do not report |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | every check passes (28); the first run's verdict was FAIL only on a pending row with nothing under it, now removed, and the run for the verdict was in progress at this commit |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** (top-route-5, 29 checks) |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0 (bench, RTL and gate level) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5 |
 
@@ -55,20 +56,13 @@ sign-off configuration:
 Closed: the specification, interface, integration notes and review table; the RTL of both levels at
 full size (LANES = 6); both benches, with line and branch coverage and the mutant bars at both levels;
 the tile from RTL to GDS, LEF and SS, FF and TT Liberty, signed off with every check; the top from RTL
-through clock tree, routing, ECO, fill and GDS (`make top`); `make signoff`, `make handoff` and the
+through clock tree, routing, ECO, fill and GDS (`make top`), signed off with every check (top-route-5),
+with flat clock insertion and skew over the hierarchy met at SS, FF and TT; `make signoff`, `make handoff` and the
 project's own checks (scan flush, four-state reset, flat timing, flat clock, SLVT share, spine bound),
 each seen to fail on a damaged input; CI in a clean clone in 11 minutes.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- **The top's sign-off verdict.** The first full run of top-route-5 passed all 28 checks that apply,
-  and read SIGNOFF FAIL only because the pending row written for top-route-4's one clock-pin slew had
-  nothing left under it; the row is removed, and the run that gives the verdict was in progress at
-  this commit. top-route-4's run failed clocks on that slew (68.5 ps at TT at u_sequencer.accepted_q[1],
-  limit 60), which the ECO stage's lower bar (55 ps at SS) mended. top-route-3's open net came from the
-  ECO's slew buffer going in before the incremental global route started, and top-route-4's ECO also
-  replaced the tree builder's double-spacing rule on M1 and M2, whose markers its router could not
-  clear.
 - **Flat timing over the hierarchy misses** on top-route-4 by 17.3 ps at func SS on two endpoints
   (act_valid to u_distributor.beat_q, through a delay cell of the ECO's hold repair), against -26.4 ps
   on 286 endpoints of top-route-2; hold and shift mode are met. The port budgets count from a register
