@@ -11,7 +11,8 @@ columns every B cycles.
 ![routed tile](runs/lutmm_tile_small.png)
 
 The routed tile (weight edge at the top, spine edge at the bottom); `runs/lutmm_tile_final.png` is the
-full-size picture and `runs/lutmm_place.png` the placed top. `runs/lutmm_tile_small.png` is a copy
+full-size picture, `runs/lutmm_place.png` the placed top and `runs/lutmm_final.png` the signed-off top
+(top-route-5, written by `make runs/lutmm_final.png`). `runs/lutmm_tile_small.png` is a copy
 scaled down by ImageMagick.
 
 ## Targets and results
