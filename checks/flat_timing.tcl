@@ -37,13 +37,33 @@ if {$unchecked ne ""} {
     close $channel
 }
 
+# Count the slew and capacitance limits broken
+# Sign-off at the top reads a tile's timing model, whose pins carry no limit, so a top net that reaches a
+# cell inside a tile is held to that cell's limit only here.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_text [sta::redirect_string_end]
+set slew_pins [regexp -all -line {\(VIOLATED\)$} $slew_text]
+set capacitance_pins [regexp -all -line {\(VIOLATED\)$} $capacitance_text]
+set slew_worst 0.0
+foreach {line slack} [regexp -all -inline -line {(-[0-9.]+) \(VIOLATED\)$} $slew_text] {
+    set slew_worst [expr {min($slew_worst, $slack)}]
+}
+
 # Judge and summarize
 puts [format "flat timing: %s %s %s setup %.1f ps (TNS %.1f ps, %d endpoints) hold %.1f ps (TNS %.1f ps, %d endpoints)" \
     $flat_level $flat_mode $flat_corner $setup $setup_total $setup_ends $hold $hold_total $hold_ends]
+puts [format "flat timing: %s %s %s max slew over its limit at %d pins (worst by %.1f ps), max capacitance at %d pins" \
+    $flat_level $flat_mode $flat_corner $slew_pins [expr {abs($slew_worst)}] $capacitance_pins]
 puts "flat timing: report $report"
 set failures {}
 if {$setup < 0} { lappend failures "setup [format %.1f $setup] ps" }
 if {$hold < 0} { lappend failures "hold [format %.1f $hold] ps" }
 if {$unchecked ne ""} { lappend failures "unconstrained endpoints or unclocked registers" }
+if {$slew_pins > 0} { lappend failures "max slew over at $slew_pins pins" }
+if {$capacitance_pins > 0} { lappend failures "max capacitance over at $capacitance_pins pins" }
 if {[llength $failures]} { flat_fail "$flat_tag [join $failures {, }]" }
 flat_pass

@@ -94,6 +94,9 @@ check-flat-timing-damaged: $(FLAT_LIBRARIES)
 	@sed 's/-hold 8 /-hold 60 /' $(FLAT_TILE_SDC) > $(DAMAGED)/hold.sdc
 	@grep -q 'hold 60' $(DAMAGED)/hold.sdc
 	$(call expect_flat_failure,timing-hold,FAIL.* hold -,$(FLAT_DAMAGED_SESSION) FLAT_SDC=$(DAMAGED)/hold.sdc $(FLAT_STA) checks/flat_timing.tcl)
+	@cp $(FLAT_TILE_SDC) $(DAMAGED)/slew.sdc
+	@echo 'set_max_transition 10 [current_design]' >> $(DAMAGED)/slew.sdc
+	$(call expect_flat_failure,timing-slew,FAIL.*max slew over at,$(FLAT_DAMAGED_SESSION) FLAT_SDC=$(DAMAGED)/slew.sdc $(FLAT_STA) checks/flat_timing.tcl)
 	@awk '/^\*D_NET/ { count++ } count > 1000 && /^\*D_NET/ { exit } { print }' $(FLAT_TILE_SPEF) > $(DAMAGED)/cut.spef
 	$(call expect_flat_failure,timing-parasitics,FAIL.*unannotated,$(FLAT_DAMAGED_SESSION) LUTMM_TILE_SPEF=$(DAMAGED)/cut.spef $(FLAT_STA) checks/flat_timing.tcl)
 	@sed '0,/ SDFHx1_ASAP7_75t_L / s// UNKNOWNx1_ASAP7_75t_L /' $(FLAT_TILE_NETLIST) > $(DAMAGED)/unlinked.v

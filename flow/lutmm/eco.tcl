@@ -1,6 +1,7 @@
 # Top ECO on the routed database
 source flow/kit.tcl
 source flow/lutmm/clock.tcl
+source flow/lutmm/eco_mend.tcl
 
 read_checkpoint $build/route_repair.odb 1
 set block [ord::get_db_block]
@@ -32,14 +33,15 @@ if {$trunk != 14} {
 puts "eco: $trunk trunk buffers now BUFx24_ASAP7_75t_SL"
 report_tree_balance
 
-# Each net's pins with their cells' places, to find the nets that the edits touch or move
+# Each net's pins with their cells' places and masters, to find the nets that the edits touch, move or
+# resize (a resized cell keeps its place, but its pins' shapes change)
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     set names {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient][[$inst getMaster] getName]
     }
     dict set pins [$net getName] [lsort $names]
   }
@@ -48,7 +50,7 @@ proc net_pins {} {
 set before [net_pins]
 set places_before {}
 foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [join [$inst getLocation] ,][$inst getOrient]
+  dict set places_before [$inst getName] [join [$inst getLocation] ,][$inst getOrient][[$inst getMaster] getName]
 }
 
 # A delay cell ahead of each endpoint that repair left under the hold margin
@@ -136,12 +138,19 @@ proc mend_clock_slew {limit cell} {
 global_route -start_incremental
 mend_clock_slew 55.0 BUFx4_ASAP7_75t_L
 
+# Drivers of tile pins at most 250 ps of slew at SS, ahead of hold repair, which then sees their speed
+mend_tile_pin_slew 250.0
+
 # Hold at both corners with 5 ps to spare, on the routed parasitics
 repair_hold
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 mend_hold HB1xp67_ASAP7_75t_R 5.0
 mend_hold HB1xp67_ASAP7_75t_R 5.0
+
+# Input paths under 50 ps of setup at the top (the flat hierarchy's reference is 39.4 ps later): their
+# delay cells as small as 10 ps of hold allows
+mend_input_setup 50.0 10.0
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
@@ -152,12 +161,12 @@ set after [net_pins]
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set place [join [$inst getLocation] ,][$inst getOrient]
+  set place [join [$inst getLocation] ,][$inst getOrient][[$inst getMaster] getName]
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
     dict set touched $name 1
   }
 }
-puts "eco: [dict size $touched] cells new or moved"
+puts "eco: [dict size $touched] cells new, moved or resized"
 
 set margin [ord::microns_to_dbu 2.0]
 set boxes {}
