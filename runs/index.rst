@@ -210,3 +210,13 @@ figure does not exist at that stage.
      - 0 judged (drc passes), 16 router markers after the ECO
      - 
      - `Top routing <lutmm_route.rst>`_
+   * - top-route-6
+     - top
+     - GDS, SIGNOFF PASS, flat timing met
+     - +22.3 (signoff)
+     - 0
+     - +5.9 (signoff)
+     - 0
+     - 0 judged (drc passes), 185 router markers after the ECO
+     - 
+     - `Top routing <lutmm_route.rst>`_

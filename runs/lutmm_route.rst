@@ -289,3 +289,66 @@ The run for the verdict, with the row removed (``--record -j 15``, commit 2e6e81
 
 Figures as in the first run: setup +20.2 ps, hold +5.9 ps, power 266.1 mW, 25,676 timed endpoints.
 
+
+Flat timing of top-route-5
+--------------------------
+
+``make check-flat-timing-top`` (checks/flat_timing.tcl, sign-off's exports of both levels, one session
+a mode and corner) on top-route-5::
+
+    flat timing: lutmm func SS setup -15.7 ps (TNS -21.2 ps, 2 endpoints) hold 18.2 ps
+    flat timing: lutmm func FF setup 165.1 ps hold 2.3 ps
+    flat timing: lutmm shift SS setup 6324.3 ps hold 18.2 ps
+    flat timing: lutmm shift FF setup 6643.1 ps hold 2.3 ps
+
+The two misses were act_valid to u_distributor.beat_q[2] (-15.7 ps) and scan_in[208] to
+u_distributor.land_data_q[51]/SI (-5.5 ps). Port budgets count from a register at the mean clock
+arrival. At the top alone that is one of the top's registers; over the flat hierarchy it is a tile
+register (g_tile[1].u_tile/u_weight_input.fifo_entries[1145], 566.0 ps at SS), 39.4 ps later than the
+top's own reference in the flow's timing of the same layout. Both paths ran through delay cells of the
+hold repair: an HB4xp67 of 110 ps on act_valid's branch through a NAND2, whose hold at FF then went
+by another branch with 2.1 ps to spare, and two in series on scan_in[208].
+
+The same report listed 78 pins over the kit's 320 ps slew limit at SS in func, up to 369.3 ps, all
+inputs of delay cells that the tile's hold repair had put beside its command inputs (for example
+g_tile[2].u_tile/hold3447 on cmd_act_data[13]), in the tiles of pairs 1 and 2 mostly. Each such net
+is driven by one INVx2 of a command stage to the four tiles of a pair; sign-off's electrical check
+read its driver at 319.9 ps against 320, and cannot see the tile pins, since the tile's timing model
+gives them no limit. The check printed these pins but did not judge them; it now fails on any pin over
+its slew or capacitance limit (checks/flat_timing.tcl), and a damaged copy of the tile's constraints
+with ``set_max_transition 10`` makes it fail (``make check-flat-timing-damaged``, timing-slew).
+
+top-route-6
+===========
+
+top-route-5's routed database through route repair, with two mends added to the ECO stage
+(flow/lutmm/eco_mend.tcl):
+
+- Each net into a tile input pin over 250 ps of slew at SS gets its driver upsized within its family
+  until the pins read 250 ps or less, ahead of hold repair. The stage upsized 118 drivers (84 RVT INVx2 to
+  INVx3 or INVx4, one to INVx5, 15 SLVT INVx2 to INVx3 or INVx4, 14 INVx3 to INVx4, INVx5 or INVx6,
+  4 BUFx2 to BUFx3); the
+  worst net went from 369.2 to 236.5 ps, and none was left over 249.2 ps.
+- Each delay cell on the worst setup path of an input endpoint with under 50 ps of setup at SS takes
+  the smallest size that leaves 10 ps of hold on every path through it: 85 cells found, 43 HB4xp67 to
+  HB1xp67 and one to HB3xp67, 41 left as they were.
+
+The stage also now rips up the nets of resized cells (their pins change shape in place). It ripped
+up 1,931 nets, and 909 around the tile pins of nets without wire; the router stopped once on DRT-1231,
+now at g_tile[5].u_tile/core_reset, and passed after the retry. Its own markers went from 3,255 after
+the first iteration to 185 after iteration 64, M3 shorts and cut spacing beside the grid's via stacks
+(top-route-5 left 16 of the same kind); sign-off's router check, run afresh on the final database,
+reads none of them (routing passes). Final stage: setup +22.3 ps, hold +5.5 ps.
+
+Flat timing on top-route-6, with the slew and capacitance judged::
+
+    flat timing: lutmm func SS setup 7.7 ps (TNS 0.0 ps, 0 endpoints) hold 18.2 ps
+    flat timing: lutmm func SS max slew over its limit at 0 pins, max capacitance at 0 pins
+    flat timing: lutmm func FF setup 175.2 ps hold 2.3 ps, slew and capacitance at 0 pins
+    flat timing: lutmm shift SS setup 6324.1 ps hold 18.2 ps, slew and capacitance at 0 pins
+    flat timing: lutmm shift FF setup 6642.9 ps hold 2.3 ps, slew and capacitance at 0 pins
+    check-flat-timing: PASS, 4 of 4 sessions of lutmm
+
+The worst flat setup path is now act_data[32] to u_distributor.land_data_q[32] through two HB4xp67
+in series (+7.7 ps); both hold figures (2.3 ps) are the tile's own table bank path, as in the tile
+alone.

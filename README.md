@@ -12,33 +12,33 @@ columns every B cycles.
 
 The routed tile (weight edge at the top, spine edge at the bottom); `runs/lutmm_tile_final.png` is the
 full-size picture, `runs/lutmm_place.png` the placed top and `runs/lutmm_final.png` the signed-off top
-(top-route-5, written by `make runs/lutmm_final.png`). `runs/lutmm_tile_small.png` is a copy
+(top-route-6, written by `make runs/lutmm_final.png`). `runs/lutmm_tile_small.png` is a copy
 scaled down by ImageMagick.
 
 ## Targets and results
 
 The tile's figures come from its full `signoff run signoff/lutmm_tile.toml --record` on the frozen RTL
 (**SIGNOFF PASS**, 27 checks). The top's come from the full `signoff run signoff/lutmm.toml --record`
-of top-route-5 (**SIGNOFF PASS**, 29 checks; the layout built with the clock trunk of commit 9ad9925
-and the ECO stage of commit 29bd4a0, checked at commit 2e6e819) and the project's own checks on it,
-unless a cell names another run. Figures are
+of top-route-6 (**SIGNOFF PASS**, 29 checks; the layout built with the clock trunk of commit 9ad9925
+and the ECO stage of commit 06b896b, checked at commit 06b896b) and the project's own checks on it
+(`make own-checks` targets, run one by one on the same layout), unless a cell names another run. Figures are
 in `runs/signoff.csv`, run records in `runs/`.
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
-| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +20.2 ps, met at SS, TT and FF in both modes (signoff slack, 36 of 36) |
+| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +22.3 ps, met at SS, TT and FF in both modes (signoff slack, 36 of 36) |
 | hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.9 ps, met in both modes at every corner |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 482.7 to 558.4 ps, met (checks/flat_clock.tcl on the flow's final netlist and parasitics, top-route-4 and top-route-5 alike); top-route-2 had 654.7 ps |
-| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 75.7 ps at SS, 62.7 ps at FF, 67.3 ps at TT, met; top-route-2 had 112.5 ps |
-| flat timing over the hierarchy (own script) | setup and hold met | setup +9.5 ps, hold +2.3 ps | top-route-4: func SS setup -17.3 ps on 2 endpoints (act_valid to the distributor), **missed**; func FF hold +2.3 ps, shift met at SS and FF; top-route-2 had -26.4 ps on 286 endpoints |
-| SLVT share | at most 28% of cells | 12.2% | top-route-2: 10.7% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 482.5 to 557.2 ps, met (checks/flat_clock.tcl on sign-off's exports of both levels); top-route-2 had 654.7 ps |
+| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 74.7 ps at SS, 61.8 ps at FF, 66.4 ps at TT, met; top-route-2 had 112.5 ps |
+| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +9.5 ps, hold +2.3 ps | func SS setup +7.7 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met; top-route-5 had -15.7 ps on 2 endpoints and 78 tile pins over 320 ps of slew |
+| SLVT share | at most 28% of cells | 12.2% | 10.7% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
 | static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 266.1 mW (feed points in `signoff/lutmm.power.toml`) |
 | tile utilization and outline | 54%, about 1:1.7 | 54.1%, 76.9 x 129.6 um (1:1.69) | |
 | channels between tiles | at most 12 um | | 4.03 um, free of cells |
-| scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | top-route-2: 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
-| cells | about 450,000 in all (LANES = 6 is the allowed value nearest it) | 33,869 placed | top-route-2: 16 x 33,869 + 29,661 = 571,565 in the final netlists |
-| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the ECO's router left 16 markers of its own, which sign-off's checks do not report |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** (top-route-5, 29 checks) |
+| scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
+| cells | about 450,000 in all (LANES = 6 is the allowed value nearest it) | 33,869 placed | 16 x 33,869 + 29,431 = 571,335 in the final netlists (the top's own cells counted by checks/slvt_share.py) |
+| DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the ECO's router ended with 185 markers of its own (top-route-5: 16), M3 shorts and cut spacing beside the grid's via stacks, which sign-off's fresh router check does not read |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** (top-route-6, 29 checks) |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0 (bench, RTL and gate level) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5 |
 
@@ -57,25 +57,28 @@ sign-off configuration:
 Closed: the specification, interface, integration notes and review table; the RTL of both levels at
 full size (LANES = 6); both benches, with line and branch coverage and the mutant bars at both levels;
 the tile from RTL to GDS, LEF and SS, FF and TT Liberty, signed off with every check; the top from RTL
-through clock tree, routing, ECO, fill and GDS (`make top`), signed off with every check (top-route-5),
-with flat clock insertion and skew over the hierarchy met at SS, FF and TT; `make signoff`, `make handoff` and the
+through clock tree, routing, ECO, fill and GDS (`make top`), signed off with every check (top-route-6),
+with flat timing (setup, hold, slew and capacitance) and flat clock insertion and skew over the
+hierarchy met at SS, FF and TT; `make signoff`, `make handoff` and the
 project's own checks (scan flush, four-state reset, flat timing, flat clock, SLVT share, spine bound),
 each seen to fail on a damaged input; CI in a clean clone in 11 minutes.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- **Flat timing over the hierarchy misses** on top-route-4 by 17.3 ps at func SS on two endpoints
-  (act_valid to u_distributor.beat_q, through a delay cell of the ECO's hold repair), against -26.4 ps
-  on 286 endpoints of top-route-2; hold and shift mode are met. The port budgets count from a register
-  at the mean clock arrival, a tile's register when the whole hierarchy is flat, and OpenSTA derates
-  the whole clock path of that register and of the capturing flop by 5% without credit for their
-  common part.
-- `make signoff` has not been run end to end from a clean checkout.
+- `make signoff` has not been run end to end from a clean checkout at the newest commit (see the
+  release run record in `runs/release.rst`).
+- The top's placement stage reads -44.0 ps of setup at SS (the detail_place report of the build that
+  top-route-6 descends from; top-place-6 recorded -46.4 ps), short of the trial netlist's bar of about
+  5% of the period (-42 ps). The worst paths are single long wires across a row (the sequencer's ready
+  register to tile 15's wt_ready); they are met after the clock tree and at sign-off.
 - Mutant 28 of the top's mutant draw (a table clock gate's inverted clock) survives: it moves one
   group's table writes half a cycle earlier, and no valid read meets a write of that bank within two
   edges, so it is not visible at the ports in functional use. It is listed, not answered.
-- Weaknesses: the ECO stage's detailed route stops once on DRT-1231 at g_tile[6]/cmd_act_data[3] in
-  every run on top-route-4 and passes after ripping up around the pin, which costs about 15 minutes;
+- Weaknesses: the ECO stage's detailed route stops once on DRT-1231 at a tile pin in every run
+  (g_tile[6]/cmd_act_data[3] on top-route-4 and top-route-5, g_tile[5]/core_reset on top-route-6) and
+  passes after ripping up around the pin, which costs about 15 minutes; its router ends with markers of
+  its own (185 on top-route-6) that sign-off's fresh router check does not read, and that were not
+  traced further;
   the clock tree stage still gives the register trees' roots the tree builder's rule on every layer and
   builds the trunk in LVT, which the ECO stage changes; the tile's head_bank register drives the whole
   bank multiplexer, its tightest path; the top's placement regions pick their flops by name; the flat clock check counts the clock gates' own
