@@ -9,9 +9,13 @@ TOP_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open(
 TOP_SYNTH_SETTINGS := SEPARATE_CONES="u_spine.g_pair*.u_pair.column_data* u_spine.g_half*.u_half.pair_data* u_spine.g_half*.u_half.sum_data* u_spine.total_data*"
 $(eval $(call synth_rules,lutmm,$(TOP_RTL),lutmm_tile,$(TOP_SYNTH_SETTINGS)))
 
-# Tile views for early top work, from the tile's newest database
+# Tile views for the top, from the routed tile
+# The database is a prerequisite, so that make builds the tile to the end before the top. It was once
+# chosen by a wildcard when make read this file, which in a clean checkout found no routed tile and gave
+# the top the placed tile's views, with no clock tree (the release run of commit 9984980). For early
+# top work, name the placed tile: make top-place TILE_VIEW_ODB=build/lutmm_tile/detail_place.odb
 TILE_ABSTRACT := $(BUILD)/lutmm_tile_abstract
-TILE_VIEW_ODB ?= $(firstword $(wildcard $(TILE)/final.odb) $(TILE)/detail_place.odb)
+TILE_VIEW_ODB ?= $(TILE)/final.odb
 TILE_LEF := $(TILE_ABSTRACT)/lutmm_tile.lef
 TILE_SLOW_LIB := $(TILE_ABSTRACT)/lutmm_tile_ss.lib
 TILE_FAST_LIB := $(TILE_ABSTRACT)/lutmm_tile_ff.lib
@@ -19,7 +23,7 @@ TILE_VIEWS := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 # Hash the database itself, so that the views follow the tile without make rebuilding the tile.
 # The view script refuses a database whose ports don't match the package.
-$(TILE_ABSTRACT)/hash: FORCE
+$(TILE_ABSTRACT)/hash: FORCE $(TILE_VIEW_ODB)
 	@test -f $(TILE_VIEW_ODB) || { echo "tile views: $(TILE_VIEW_ODB) does not exist yet"; exit 1; }
 	$(call content_hash,flow/lutmm/tile_views.tcl flow/kit.tcl constraints/lutmm_tile.func.sdc $(TILE_VIEW_ODB),$(TILE_VIEW_ODB))
 
