@@ -1,23 +1,51 @@
-===========
-Release run
-===========
+============
+Release runs
+============
 
 ``make signoff`` from a clean checkout: a fresh clone of the repository, with ``build`` linked to an
-empty folder, run as ``make signoff`` with THREADS=8, started at 19:26 UTC on 2026-12-25. It builds the
-tile from RTL to GDS and views, the top from RTL to GDS and views, the hand-off folder, runs the
-sign-off command with ``--record`` at both levels and then every own check.
+empty folder under /var/cache, run as ``make signoff`` with THREADS=8. It builds the tile from RTL to GDS
+and views, the top from RTL to GDS and views, the hand-off folder, runs the sign-off command with
+``--record`` at both levels and then every own check.
 
-Run at commit 9984980
-=====================
+release-1, commit 9984980
+=========================
 
-That commit holds the ECO stage of top-route-5 and the flat timing check before it judged slew, so
-its own checks are expected to fail on flat timing (-15.7 ps at func SS on top-route-5). The commit
-that followed it (06b896b) changed only the ECO stage and the own flat timing check; its layout,
-top-route-6, was rebuilt from the ECO stage on in the working build, not from a clean checkout.
+Started at 19:26 UTC on 2026-12-25 in an empty build folder.
 
-Progress so far, from the run's logs:
+- Tile: synthesis to GDS and SS, FF and TT views in 43 minutes (19:26 to 20:09).
+- Top: floorplan at 20:10, clock tree at 20:20, global route at 20:52, detailed route at 21:36, route
+  repair at 21:37. The ECO stage then stopped on its own check::
 
-- tile: synthesis to GDS and SS, FF and TT views in 43 minutes;
-- top: synthesis to the clock tree in 23 minutes; routing under way at the time of this record.
+      Error: eco.tcl, 31 eco: 6 trunk buffers found, expected 14
 
-The verdicts are not in yet.
+Diagnosis. The top had been built against the placed tile's views, not the routed tile's. The log of
+the slow view read::
+
+    views: mean clock latency of the tile's registers 0.0 ps
+    views: build/lutmm_tile_abstract/lutmm_tile_ss.lib from build/lutmm_tile/detail_place.odb, estimated wires
+
+where the working build reads 216.3 ps from build/lutmm_tile/final.odb. flow/lutmm.mk chose the views'
+database by a wildcard, the routed tile if it existed, else the placed one. The view recipes were
+written by a make function, which expanded that choice when make read the file, before the tile was
+built; the recipe of the views' hash expanded it when it ran, after the tile was built. So the hash
+covered the routed tile while the views came from the placed one. With the tile's clock tree missing
+from its views, the top's placement, tree and repairs differed (24,451 cells at detailed placement
+against 24,288 in the working build), and the ECO stage's count of the trunk's LVT buffers caught it.
+The working build had always had a routed tile when the top was built, so it never showed.
+
+Fix (commit c36af82): the routed tile's database is the views' database and a prerequisite of their
+hash; early top work names the placed tile on make's command line. The working build's views hash is
+unchanged by it.
+
+release-2, commit c36af82
+=========================
+
+A fresh clone of commit c36af82, with ``build`` linked to release-1's build folder, so that make kept the
+tile's stages, whose inputs' content is the same at both commits. The first start went straight to
+the ECO stage and stopped as before, since release-1 had written the views' hash over the routed tile:
+the views folder (build/lutmm_tile_abstract) was then deleted by hand and the run started again at
+21:50. The views now came from the routed tile (216.3 ps at SS, 133.6 ps at FF), and are byte for byte
+those of the working build, as are the tile's final database, GDS and netlist (compared with cmp); the
+tile's SPEF files differ only in their date line.
+
+The top's stages were under way at the time of this record; their verdicts are not in yet.
