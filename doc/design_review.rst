@@ -192,3 +192,24 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
        14 buffers are SLVT (the ECO stage swaps them on the routed layout, with the same footprint), which
        takes about 44 ps off every register of the hierarchy.
      - the project's flat clock check on the routed hierarchy, and the clock tree and routing run records
+   * - P-4. The tile's timing model hides the slew at its input pins
+     - A command stage's INVx2 drives one bit to the four tiles of a pair. Sign-off at the top reads
+       its driver at 319.9 ps against the kit's 320 ps, and the tile pins carry no limit in the tile's
+       timing model; flat over the hierarchy, 78 delay cells beside the tiles' command inputs saw up
+       to 369.3 ps at SS (top-route-5).
+     - serious
+     - The ECO stage upsizes the driver of every net whose tile pins read over 250 ps at SS (118 drivers
+       on top-route-6, none left over 249.2 ps), and the flat timing check fails on any pin over its
+       slew or capacitance limit.
+     - the project's flat timing check on the routed hierarchy (no pin over a limit on top-route-6), and
+       its damaged-input case timing-slew; top routing run record, top-route-6
+   * - P-5. Port budgets count from a later register over the flat hierarchy
+     - The input budgets count from a register at the mean clock arrival. Over the flat hierarchy that
+       is a tile register, 39.4 ps (SS) after the top's own mean, so an input path that the top closed
+       with 25.7 ps to spare, act_valid to u_distributor.beat_q[2] through a 110 ps delay cell of the
+       hold repair, missed by 15.7 ps flat (top-route-5).
+     - minor
+     - The ECO stage gives each delay cell on an input path under 50 ps of setup the smallest size that
+       keeps 10 ps of hold through it (44 of 85 made smaller on top-route-6); flat setup is then
+       +7.7 ps at SS.
+     - the project's flat timing check on the routed hierarchy; top routing run record, top-route-6
