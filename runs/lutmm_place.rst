@@ -178,3 +178,23 @@ the top grew from 2,125 to 3,381 and its cells from 16,726 to 17,990, and the to
 Result. Detailed placement: WNS -46.4 ps, TNS -291 ps; the worst paths are again single signals
 across a row (the sequencer's ready register to tile 15's wt_ready, wt_n_valid to tile 7). They are
 met after the clock tree (top-cts-4 in the clock tree record).
+
+Placement of the layout that top-route-6 descends from
+======================================================
+
+The detailed placement stage of the working build, whose database top-route-6 and release-2 share
+byte for byte, reported WNS -44.0 ps and TNS -201.8 ps at SS (build/lutmm/logs/detail_place.log). The
+worst path, from the sequencer's ready register u_sequencer.ready_q[1] to tile 15's wt_ready, crosses
+the spine's length and a tile's height through five placement buffers, two of which read 116 and
+118 ps for about 32 fF each, so long unbuffered wires remain between them::
+
+     3   32.5   26.2  116.2  265.2 v place5341/Y (BUFx12f_ASAP7_75t_SL)
+     2   17.7   26.6  118.1  383.3 v place5339/Y (BUFx12f_ASAP7_75t_SL)
+               158.9   52.2  533.6 v g_tile[15].u_tile/wt_ready (lutmm_tile)
+                             -44.0   slack (VIOLATED)
+
+Two trials on a copy of the placed database (not written back), with repair_design given a longest
+wire ahead of the setup repair: 100 um gave WNS -40.5 ps (TNS -242.4 ps), 150 um gave -46.6 ps
+(TNS -207.7 ps). The spread between the two is as large as the gain, so neither is taken into the
+flow: every later stage of the signed-off layout would change with it. The trial netlist's bar of
+-42 ps at placement stays unmet by 2 ps on this layout; these paths are met after the clock tree.
