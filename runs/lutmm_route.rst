@@ -352,3 +352,20 @@ Flat timing on top-route-6, with the slew and capacitance judged::
 The worst flat setup path is now act_data[32] to u_distributor.land_data_q[32] through two HB4xp67
 in series (+7.7 ps); both hold figures (2.3 ps) are the tile's own table bank path, as in the tile
 alone.
+
+Sign-off of top-route-6 (``signoff run signoff/lutmm.toml --record -j 7``, at the tree of commit
+06b896b, 45 minutes, drc the longest at 2,671 s)::
+
+    SIGNOFF PASS lutmm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=266.13 period_ns=0.83333 setup_slack_ns=0.022278 hold_slack_ns=0.005909
+             timed_endpoints=25676 exceptions=18 excepted_endpoints=272
+
+The same layout under the release bars (``signoff run signoff/lutmm.toml --release --out
+build/signoff_release/lutmm -j 6``), where nothing may be open and the figures are compared with
+runs/signoff.csv::
+
+    SIGNOFF PASS lutmm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the routed tile likewise (``--release -j 4``)::
+
+    SIGNOFF PASS lutmm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -38,7 +38,7 @@ in `runs/signoff.csv`, run records in `runs/`.
 | scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
 | cells | about 450,000 in all (LANES = 6 is the allowed value nearest it) | 33,869 placed | 16 x 33,869 + 29,431 = 571,335 in the final netlists (the top's own cells counted by checks/slvt_share.py) |
 | DRC, LVS, router violations | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the ECO's router ended with 185 markers of its own (top-route-5: 16), M3 shorts and cut spacing beside the grid's via stacks, which sign-off's fresh router check does not read |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** (top-route-6, 29 checks) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS**; also under `--release` (28 checks) | **SIGNOFF PASS** (top-route-6, 29 checks); also under `--release` (30 checks) |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0 (bench, RTL and gate level) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5 |
 
