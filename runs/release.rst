@@ -48,4 +48,26 @@ the views folder (build/lutmm_tile_abstract) was then deleted by hand and the ru
 those of the working build, as are the tile's final database, GDS and netlist (compared with cmp); the
 tile's SPEF files differ only in their date line.
 
-The top's stages were under way at the time of this record; their verdicts are not in yet.
+The top then followed: floorplan at 21:52, clock tree, global route, detailed route (22:49), route
+repair, ECO (23:31), fill, final and GDS, views and the hand-off folder; sign-off of the tile from
+23:40, of the top from 23:52, and the own checks until 00:44. Every top database from detailed
+placement on (detail_place, cts, global_route, route, route_repair, eco and final .odb), the top's GDS,
+netlist and DEF are byte for byte those of the working build's top-route-6, and so are the 18 files of
+the hand-off folder but the two SPEF files, which differ only in their date line (checksums compared).
+The run wrote no change into runs/signoff.csv: its figures are those recorded from top-route-6 and
+the tile. Its closing lines::
+
+    check-spine-bound-damaged: PASS, every damaged netlist failed
+    own checks: all passed
+    signoff: lutmm_tile: SIGNOFF PASS lutmm_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff: lutmm: SIGNOFF PASS lutmm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+lock is not applicable there because the clone stands where the specification's lock folder is not
+beside it; in the working checkout lock passes (2 of 2 items). Own checks on the way: flat timing of
+the top PASS in 4 of 4 sessions (func SS setup +7.7 ps, FF hold +2.3 ps), flat clock of the top PASS
+in 3 of 3, scan flush of both levels, four-state reset, SLVT share, spine bound and targets PASS, and
+each damaged-input case failed as it must.
+
+What this run did not cover: the tile's stages were not rebuilt in it (release-1 built them from an
+empty folder at commit 9984980, whose tile inputs are the same), and the views folder was deleted by
+hand once.

@@ -65,9 +65,11 @@ each seen to fail on a damaged input; CI in a clean clone in 11 minutes.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- `make signoff` has not yet finished from a clean checkout. release-1 (commit 9984980) found that a
-  clean build gave the top the placed tile's views, fixed in commit c36af82; release-2 reproduced the
-  routed tile byte for byte and was building the top at the time of writing (`runs/release.rst`).
+- `make signoff` from a clean checkout: release-1 (commit 9984980, empty build folder) found that a
+  clean build gave the top the placed tile's views, fixed in commit c36af82. release-2 (a fresh clone of
+  c36af82 on release-1's build folder, whose tile stages make kept) ended with SIGNOFF PASS at both
+  levels and "own checks: all passed", and rebuilt top-route-6 byte for byte (`runs/release.rst`). A
+  run from an empty build folder at the newest commit, tile included, has not been made.
 - The top's placement stage reads -44.0 ps of setup at SS (the detail_place report of the build that
   top-route-6 descends from; top-place-6 recorded -46.4 ps), short of the trial netlist's bar of about
   5% of the period (-42 ps). The worst paths are single long wires across a row (the sequencer's ready
