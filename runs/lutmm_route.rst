@@ -369,3 +369,11 @@ runs/signoff.csv::
 and the routed tile likewise (``--release -j 4``)::
 
     SIGNOFF PASS lutmm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+A second draw of the drc windows on the same layout (``signoff run signoff/lutmm.toml --only drc --seed 2
+--out build/signoff_drc_seed2 -j 6``, no sign-off by itself)::
+
+    PASS  drc          3 of 3 items passed, 2019 s
+            note: the deck ran on 416 of the die's 2080 windows; --seed draws others
+
+So 832 of the 2,080 windows have been checked with no judged marker; the rest have not been run.
