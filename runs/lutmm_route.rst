@@ -376,4 +376,5 @@ A second draw of the drc windows on the same layout (``signoff run signoff/lutmm
     PASS  drc          3 of 3 items passed, 2019 s
             note: the deck ran on 416 of the die's 2080 windows; --seed draws others
 
-So 832 of the 2,080 windows have been checked with no judged marker; the rest have not been run.
+Two draws of 416 windows each (which may overlap) of the 2,080 have been checked with no judged
+marker; the other windows have not been run.
