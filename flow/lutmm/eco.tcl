@@ -98,6 +98,7 @@ puts "eco: $relaxed nets of the tree builder's rule now at the trunk's rule"
 # stage's earlier bar of 80 ps let through. The first sign-off run found one leaf of the sequencer's
 # registers at 102 ps (TT), and the same registers 51 ps ahead of the mean, over the port skew limit;
 # the buffer delays them too.
+set ::clock_mended_registers {}
 proc mend_clock_slew {limit cell} {
   set loads {}
   foreach pin [all_registers -clock_pins] {
@@ -128,6 +129,9 @@ proc mend_clock_slew {limit cell} {
     set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
     [$iterm getNet] setSigType SIGNAL
     puts "eco: [llength $pins] clock pins on $net over $limit ps, a $cell ahead of them"
+    foreach pin $pins {
+      dict set ::clock_mended_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
     incr mended
   }
   puts "eco: $mended clock nets mended for slew"

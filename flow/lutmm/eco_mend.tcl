@@ -88,6 +88,20 @@ proc hold_through {pin} {
 # where act_valid to u_distributor.beat_q[2] missed setup by 15.7 ps through an HB4 that the hold repair
 # had put on one branch of its cone. Each delay cell on the worst setup path of an input endpoint under
 # the setup bar takes the smallest size that keeps every path through it at least hold_margin of hold.
+# A cell whose hold paths end at a register clocked through one of this stage's clock slew buffers
+# (::clock_mended_registers) keeps its size: the buffer's new net has no parasitics until it is routed,
+# so the stage reads that clock early. On top-route-7 the buffer ahead of u_sequencer.accepted_q[0]
+# read 15.2 ps here and 38.8 ps routed, and three delay cells that this proc had shrunk to 10.6 ps of
+# hold left -13.8 ps at FF in the final stage.
+proc clock_mended_endpoint {pin} {
+  foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 100 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne "" && [dict exists $::clock_mended_registers [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+  }
+  return ""
+}
 proc mend_input_setup {setup_bar hold_margin} {
   set cells {}
   foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max $setup_bar \
@@ -107,6 +121,12 @@ proc mend_input_setup {setup_bar hold_margin} {
     regexp {^HB([0-9])xp67_(ASAP7_75t_[A-Z]+)$} $master -> size flavour
     set output [get_pins $name/Y]
     set hold_before [hold_through $output]
+    set mended_register [clock_mended_endpoint $output]
+    if {$mended_register ne ""} {
+      puts [format "eco: input path delay cell %s %s kept, hold through it %.1f ps: it reaches %s, clocked through a clock slew buffer of this stage" \
+        $name $master $hold_before $mended_register]
+      continue
+    }
     set chosen $master
     for {set smaller 1} {$smaller < $size} {incr smaller} {
       set candidate HB${smaller}xp67_$flavour
