@@ -198,11 +198,14 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
        timing model; flat over the hierarchy, 78 delay cells beside the tiles' command inputs saw up
        to 369.3 ps at SS (top-route-5).
      - serious
-     - The ECO stage upsizes the driver of every net whose tile pins read over 250 ps at SS (118 drivers
-       on top-route-6, none left over 249.2 ps), and the flat timing check fails on any pin over its
-       slew or capacitance limit.
+     - The top's placement stages repair to a 150 ps transition in place of the kit's 320 ps, so that
+       long top nets are buffered where they are placed (top-place-7); on top-route-7 the ECO stage then
+       found no tile pin over 250 ps at SS. The ECO stage still upsizes the driver of every net whose
+       tile pins read over 250 ps at SS (118 drivers on top-route-6, none left over 249.2 ps), and the
+       flat timing check fails on any pin over its slew or capacitance limit.
      - the project's flat timing check on the routed hierarchy (no pin over a limit on top-route-6), and
-       its damaged-input case timing-slew; top routing run record, top-route-6
+       its damaged-input case timing-slew; top routing run record, top-route-6 and top-route-7; top
+       placement run record, top-place-7
    * - P-5. Port budgets count from a later register over the flat hierarchy
      - The input budgets count from a register at the mean clock arrival. Over the flat hierarchy that
        is a tile register, 39.4 ps (SS) after the top's own mean, so an input path that the top closed
@@ -213,3 +216,21 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
        keeps 10 ps of hold through it (44 of 85 made smaller on top-route-6); flat setup is then
        +7.7 ps at SS.
      - the project's flat timing check on the routed hierarchy; top routing run record, top-route-6
+   * - P-6. The ECO stage reads a new clock buffer's net without parasitics
+     - The ECO stage times the design on the route stage's extracted parasitics. The slew buffer that it
+       puts ahead of an edge register's clock pin drives a new net, which has none until it is routed,
+       so the register's clock reads early: 15.2 ps for the buffer and 368.2 ps at the clock pin at FF,
+       against 38.8 ps and 392.5 ps routed (u_sequencer.accepted_q[0], top-route-7). The input-setup
+       mend, trusting that figure, shrank three delay cells to 10.6 ps of hold, and the final stage
+       read -13.8 ps. The same blindness to new nets let act_valid to u_distributor.beat_q[3] read over
+       the mend's 50 ps bar through a new hold buffer, and 26.3 ps extracted, so flat timing missed by
+       15.4 ps.
+     - serious
+     - The clock mend records the registers that it re-clocks, and the ECO's input-setup mend keeps the
+       size of every delay cell whose hold paths end at one of them. A stage of its own after the ECO
+       (eco_input) extracts the ECO's routed result and runs the input-setup mend again on those
+       parasitics, then routes what changed. The ECO's hold repair still reads re-clocked registers'
+       clocks early, which makes their hold look better than it is; the final stage's extracted timing
+       and sign-off judge them.
+     - the final stage's report, sign-off's slack check and the project's flat timing check on
+       top-route-7; top routing run record, top-route-7

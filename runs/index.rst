@@ -120,6 +120,16 @@ figure does not exist at that stage.
      - 
      - 
      - `Top placement <lutmm_place.rst>`_
+   * - top-place-7
+     - top, placement transition target 150 ps
+     - detailed placement
+     - -39.8
+     - -268
+     - -220.5
+     - 
+     - 
+     - 
+     - `Top placement <lutmm_place.rst>`_
    * - top-cts-3
      - top
      - clock tree
@@ -218,5 +228,15 @@ figure does not exist at that stage.
      - +5.9 (signoff)
      - 0
      - 0 judged (drc passes), 185 router markers after the ECO
+     - 
+     - `Top routing <lutmm_route.rst>`_
+   * - top-route-7
+     - top
+     - GDS, SIGNOFF PASS, flat timing met
+     - +10.2 (signoff)
+     - 0
+     - +5.4 (signoff)
+     - 0
+     - 0 judged (drc passes), 0 router markers after the ECO and eco_input
      - 
      - `Top routing <lutmm_route.rst>`_

@@ -198,3 +198,62 @@ wire ahead of the setup repair: 100 um gave WNS -40.5 ps (TNS -242.4 ps), 150 um
 (TNS -207.7 ps). The spread between the two is as large as the gain, so neither is taken into the
 flow: every later stage of the signed-off layout would change with it. The trial netlist's bar of
 -42 ps at placement stays unmet by 2 ps on this layout; these paths are met after the clock tree.
+
+top-place-7: a transition target for the top's placement repair
+================================================================
+
+Diagnosis. In the -44.0 ps path above, the buffers' own delays are small; the time goes into two
+wires between them. The stage's report with input pins shown (an sta query on a copy of the placed
+database, not written back) reads::
+
+     4   31.93   28.40   23.47  149.03 v place5343/Y (BUFx6f_ASAP7_75t_SL)
+                208.71   69.27  218.30 v place5341/A (BUFx12f_ASAP7_75t_SL)
+     3   32.50   26.22   46.93  265.23 v place5341/Y (BUFx12f_ASAP7_75t_SL)
+                215.07   71.11  336.34 v place5339/A (BUFx12f_ASAP7_75t_SL)
+                158.92   52.25  533.58 v g_tile[15].u_tile/wt_ready (lutmm_tile)
+
+Slews of 209 and 215 ps at the buffers' inputs, and 159 ps at the tile pin, are within the library's
+320 ps, so the placement repair (repair_design) had nothing to mend on these nets; each long wire costs
+about 70 ps. The sequencer sits at the west end of the spine, as the plan places it, and its ready
+drives the eight tiles of a row, so the wire to tile 15 crosses the die. The same cause, slow slews on
+long top nets, is behind review row P-4 (tile pins over 320 ps in flat timing).
+
+Three trials, each through the placement and detailed placement stages from the same grid database, on
+4 threads (folders outside the build, not written back):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - WNS (ps)
+     - TNS (ps)
+     - Worst path
+   * - none (the working build)
+     - -44.0
+     - -201.8
+     - the sequencer's ready to tile 15's wt_ready
+   * - a 150 ps transition target (set_max_transition on the design) in both stages
+     - -39.8
+     - -267.8
+     - wt_n_valid to tile 0's wt_valid (the ready path: -29.4)
+   * - a 100 um longest wire for repair_design in both stages
+     - -40.5
+     - -245.6
+     - core_reset to tile 15
+   * - both
+     - -44.5
+     - -287.7
+     - wt_s_valid to tile 15's wt_valid
+
+Fix (flow). The top's placement and detailed placement stages set a transition target of 150 ps
+(18% of the period) on the design before their repairs; the later stages keep the library's limit.
+It acts on the cause: the ready path's slews now stay under 66 ps at the tile pin, and it reads
+-29.4 ps. The longest-wire setting was not taken, since with the target added it gained nothing.
+
+Result (make top on 8 threads, commit 9757aa1): placement -113.5 ps, detailed placement WNS
+-39.8 ps and TNS -267.8 ps at SS, equal to the trial. The placement stage's final repair inserted
+338 buffers on 125 nets (52 on 31 before), and detailed placement holds 26,564 cells (24,283 before).
+The worst paths left are the weight rows' valid inputs to the tiles at the ends of their rows
+(wt_n_valid to tile 0, -39.8 ps; wt_s_valid to tiles 8 and 15, -30.6 and -30.3 ps), which carry
+330 ps of their budget from outside the block, and the ready to tile 15 (-29.4 ps). The placed top
+meets the trial netlist's bar of -42 ps. Its layout continues as top-route-7 in the routing record.

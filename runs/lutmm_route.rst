@@ -378,3 +378,153 @@ A second draw of the drc windows on the same layout (``signoff run signoff/lutmm
 
 Two draws of 416 windows each (which may overlap) of the 2,080 have been checked with no judged
 marker; the other windows have not been run.
+
+The ECO router's markers on top-route-6
+---------------------------------------
+
+The ECO stage's detailed route ended with 185 markers of its own (build/lutmm/reports/eco_drc.rpt),
+which sign-off's router check and drc do not report. runs/eco_markers.py (a query, not a check) reads
+each marker against the database and asks, on the marker's layer, whether each net that the marker
+names has metal (wire or via enclosure, routed or special) overlapping the marker's box. On top-route-6's
+final database (the ECO stage's database gives the same counts)::
+
+    74 Short: M2 2 with metal of neither net at the marker, 4 with metal of one net;
+              M3 67 with metal of one net; M5 1 with metal of one net
+    29 Lef58CutSpacingTable (V3, V4), 12 Metal Spacing (M3), 12 Lef58EolKeepOut, 2 Lef58SpacingEndOfLine,
+    56 Recheck (M2, M3)
+
+No short marker has metal of both its nets at its box. Of the six printed with 'show', five lie on a
+VDD via stack's M3 landing (496 nm wide) with no metal of the signal net there (part_data[1273]'s
+nearest M3 ends 44 nm below the landing at (41.048, 145.513)); at the sixth, between _03450_ and
+net6219 on M2, neither net has metal at the box, and net6219's segment ends 35 nm short of it. A read of the final GDS at the first two markers (klayout, M2, M3,
+V2 and V3 within 150 nm) found the same: only the VDD landing at the first, and at the second no M2
+between the segment that ends at x = 24.575 um and the next at 24.655 um. The query was seen to find
+metal where it is: a hand-written marker on part_data[1273]'s own M3 segment at (41.184, 145.35) reads
+1,1, and one on the VDD landing reads 1,0. The other kinds box a gap, where no metal is expected, so this
+query says nothing of them; drc (two draws of 416 of 2,080 windows) and lvs pass on this layout, and
+the windows that drc did not draw have not been run. Why the router reports crossings that its written
+result does not hold was not found.
+
+top-route-7
+===========
+
+The layout of top-place-7 (a 150 ps transition target in the top's placement repairs, see the top
+placement record), built by ``make top`` on 8 threads from the placement stage on, with the flow of
+top-route-6 after it. Stage figures (the stages' own reports, SS setup and FF hold in func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - clock tree
+     - +0.3
+     - +5.1
+     - top-route-6's build: +2.4 / +5.9
+   * - global route
+     - +0.9
+     - +5.3
+     - act_valid to u_distributor.beat_q[0] through the hold repair's delay cells; no overflow (the stage's global_route, without -allow_congestion, stops on overflow)
+   * - detailed route
+     - -11.0
+     - -11.8
+     - 39 minutes
+   * - route repair
+     - +5.6
+     - -11.8
+     - hold misses are input ports into tiles at FF (wt_n_valid to tile 3), left to the ECO
+   * - ECO, first run
+     - +10.2 (final stage)
+     - -13.8 (final stage)
+     - wt_n_valid to u_sequencer.accepted_q[0], see below
+   * - ECO, with the fix below
+     - +10.2 (final stage)
+     - +4.7 (final stage)
+     - 
+
+In both ECO runs the stage upsized no tile pin driver (no tile pin over 250 ps at SS; 118 drivers on
+top-route-6), inserted 146 hold buffers and mended 6 endpoints, put a BUFx4 ahead of each of the two
+edge registers' clock pins, and its detailed route ended with 0 markers, without the DRT-1231 stop of
+the earlier runs (23 minutes).
+
+Diagnosis of the first run. Its final stage read -13.8 ps of hold at FF from wt_n_valid to
+u_sequencer.accepted_q[0], through three delay cells that the ECO's input-setup mend had shrunk from
+HB4xp67 to HB1xp67 with 10.6 ps of hold left by its own timing. That register is one of the two edge
+registers whose clock pin the same stage gives a slew buffer, and the buffer's new net has no
+parasitics until it is routed: a probe of the stage (the ECO script to the clock mend, on the same
+database) read the buffer at 15.2 ps and the register's clock at 368.2 ps at FF, where the final
+stage reads 38.8 ps and 392.5 ps. The missing 24 ps are the miss.
+
+Fix (flow/lutmm/eco.tcl and eco_mend.tcl). The clock mend records the registers that it re-clocks;
+the input-setup mend keeps the size of every delay cell whose hold paths end at one of them. On
+top-route-7 it kept the three cells on wt_n_valid's branch (95.0 ps of hold through them) and shrank
+19 of the other 33 (22 in the first run). The final stage then reads setup +10.2 ps (cmd_act_data[62]
+to the pair 3 command stage) and hold +4.7 ps (wt_n_plane[609] to tile 3), and wt_n_valid to
+accepted_q[0] +24.3 ps of setup.
+
+Sign-off of top-route-7 as built so far (``signoff run signoff/lutmm.toml --record -j 8``, at commit
+ba7ddae, 38 minutes, drc the longest at 2,213 s)::
+
+    SIGNOFF PASS lutmm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=267.06 period_ns=0.83333 setup_slack_ns=0.010161 hold_slack_ns=0.005404
+             timed_endpoints=25676 exceptions=18 excepted_endpoints=272
+
+The project's flat timing check on that layout then failed::
+
+    flat timing: lutmm func SS setup -16.5 ps (TNS -37.0 ps, 3 endpoints) hold 18.2 ps
+    check-flat-timing: FAIL, 3 of 4 sessions of lutmm passed, failed: lutmm_func_SS
+
+The three endpoints are input paths through delay cells: wt_n_valid to u_sequencer.accepted_q[0]
+(-16.5 ps, the three HB4xp67 that the fix above kept), act_valid to u_distributor.beat_q[3] (-15.4 ps,
+through one HB4xp67 that the ECO's own hold repair had added) and act_valid to beat_q[2] (-5.2 ps).
+Their top-level setup was +24.3 and +26.3 ps; the flat hierarchy's port reference is 40.8 ps later
+(review row P-5). The ECO's input-setup mend had not reached beat_q[3] at all: on the route stage's
+parasitics, where the hold buffer's new net has none, the path read over its 50 ps bar. Both misses
+come from the same cause as the hold miss above, timing the ECO's new nets without parasitics (review
+row P-6), so the layout was not kept as the signed-off one, and the --release run begun on it was
+stopped.
+
+Fix (flow/lutmm/eco_input.tcl, a stage of its own after the ECO). It extracts the ECO's routed result
+in a session of its own (extraction drops the router's patches from the database in memory), reads
+those parasitics at both corners, runs the same input-setup mend at the same bars (50 ps of setup,
+10 ps of hold), legalizes, and rips up and routes only the nets of what changed and their
+neighbours. The fill stage now starts from its database. The incremental-routing procedures stand in
+flow/lutmm/eco_route.tcl, copies of those in the ECO stage, which keeps its own so that its database
+is unchanged.
+
+Result. The eco_input stage found five delay cells on input paths under 50 ps of setup on the
+extracted ECO result and made four smaller (hold26198 and hold21583 on wt_n_valid's branch and
+hold26588 on act_valid's to beat_q[3] to HB1xp67, hold26284 to HB2xp67, each leaving at least 14.8 ps
+of hold through it; hold21584 kept its size), ripped up 141 nets and 33 around tile pins, and routed
+them in 25 minutes (with the release-3 run on the same cores) to 0 markers. Final stage: setup
++10.2 ps, hold +4.7 ps.
+
+Sign-off of top-route-7 (``signoff run signoff/lutmm.toml --record -j 8``, at commit 16a8ff9,
+42 minutes, drc the longest at 2,518 s)::
+
+    SIGNOFF PASS lutmm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=4396.4 wire_length_um=4.2207e+05 power_mw=267.06 period_ns=0.83333
+             setup_slack_ns=0.010158 hold_slack_ns=0.005404 timed_endpoints=25676 exceptions=18
+             excepted_endpoints=272
+
+Against top-route-6: setup +10.2 ps (+22.3), hold +5.4 ps (+5.9), power 267.1 mW (266.1), the top's
+cell area 4,396 um2 (4,134), wire 422,066 um (424,862).
+
+The project's own checks on the same layout, run one by one at commit 16a8ff9::
+
+    flat timing: lutmm func SS setup 7.2 ps (TNS 0.0 ps, 0 endpoints) hold 18.2 ps
+    flat timing: lutmm func FF setup 183.8 ps hold 2.3 ps, slew and capacitance at 0 pins
+    check-flat-timing: PASS, 4 of 4 sessions of lutmm
+    flat clock: clk_core registers 91090 pins, insertion 482.6 to 567.8 ps, skew 85.2 ps (SS)
+    check-flat-clock: PASS, 3 of 3 sessions of lutmm (skew 73.4 ps at FF, 77.4 ps at TT)
+    scan_flush top: PASS, 216 chains of 161 to 460 flops flush in 1572 shift cycles
+    slvt share: PASS, at most 12.2% SLVT (the top's own cells 10.3%, the hierarchy 12.1%)
+    spine bound: PASS, every path from a tile output to the result port has 5 register stages
+    targets: all passed (the placed top)
+
+and, on the tile's sign-off exports, the tile's targets, scan flush, four-state reset, flat timing and
+flat clock, with every damaged-input case failing as it must. Flat skew rose from 74.7 to 85.2 ps at
+SS: the latest register is inside tile 11 (g_lane[3].u_lane.lookup[28], 567.8 ps, against 557.2 ps
+for the latest on top-route-6); the earliest is still a spine register (482.6 ps).
