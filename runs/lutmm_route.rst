@@ -524,7 +524,10 @@ The project's own checks on the same layout, run one by one at commit 16a8ff9::
     spine bound: PASS, every path from a tile output to the result port has 5 register stages
     targets: all passed (the placed top)
 
-and, on the tile's sign-off exports, the tile's targets, scan flush, four-state reset, flat timing and
-flat clock, with every damaged-input case failing as it must. Flat skew rose from 74.7 to 85.2 ps at
+with the damaged-input cases of flat timing, flat clock, SLVT share and spine bound failing as they
+must. The tile's targets, scan flush, flat timing and flat clock (on the tile's sign-off exports of
+the same build folder), the four-state reset check (on the RTL) and their damaged-input cases ran
+earlier in the same build folder at commit ba7ddae, whose checks and tile are those of 16a8ff9, and
+passed. Flat skew rose from 74.7 to 85.2 ps at
 SS: the latest register is inside tile 11 (g_lane[3].u_lane.lookup[28], 567.8 ps, against 557.2 ps
 for the latest on top-route-6); the earliest is still a spine register (482.6 ps).
