@@ -71,3 +71,26 @@ each damaged-input case failed as it must.
 What this run did not cover: the tile's stages were not rebuilt in it (release-1 built them from an
 empty folder at commit 9984980, whose tile inputs are the same), and the views folder was deleted by
 hand once.
+
+release-3, commits ba7ddae and 16a8ff9
+======================================
+
+A fresh clone, with ``build`` linked to the release runs' build folder, which held release-2's build
+of top-route-6 and the tile. ``make top top-views`` with THREADS=8 at commit ba7ddae (started 03:48
+UTC on 2026-12-26, with sign-off runs of the working build on the same cores) redid the top from the
+placement stage on, since the placement and ECO scripts had changed, and kept synthesis, floorplan,
+pins, taps and grid, and the tile, whose inputs are the same. The databases of detailed placement,
+clock tree, global route, detailed route, route repair and ECO are byte for byte those of the working
+build (compared with cmp). The clone was then moved to commit 16a8ff9, which adds the eco_input
+stage, and ``make top top-views`` run again (from 05:18), which redid eco_input, fill, final, GDS and
+views.
+
+The second make ended at 05:42. Its eco_input, fill and final databases, the top's GDS, netlist and
+DEF, and the SS and FF Liberty and LEF views are byte for byte those of the working build that
+top-route-7's sign-off and own checks read; the SPEF differs only in its date line. The eco_input
+stage's router took the same course (80 violations after its first pass, 0 at the end).
+
+What this run did not cover: it ran neither the sign-off command nor the own checks (their verdicts
+stand on the working build's identical bytes), its ECO stage ran at commit ba7ddae before the clone
+moved to 16a8ff9 (the ECO's inputs are the same at both commits, as make's content hashes found), and
+the tile and the top's stages up to the grid were kept from release-2's folder, not rebuilt.

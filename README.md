@@ -70,8 +70,9 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - `make signoff` from a clean checkout at the newest commit has not been run whole. release-2 (a fresh
   clone of c36af82 on release-1's build folder) ended with SIGNOFF PASS at both levels and "own checks:
   all passed" and rebuilt top-route-6 byte for byte. For top-route-7, release-3 rebuilt the top from
-  the placement stage on in a fresh clone of commit 16a8ff9 on that folder and compared the databases
-  with the working build (`runs/release.rst`); it did not run sign-off or the own checks. No run from an
+  the placement stage on in a fresh clone on that folder (commit ba7ddae through the ECO, then
+  16a8ff9), and every database, the GDS, netlist and views came out byte for byte those of the working
+  build (`runs/release.rst`); it did not run sign-off or the own checks. No run from an
   empty build folder has been made at a commit after 9984980.
 - top-route-7 has not been run under `--release` to its end (see the sign-off row above).
 - Mutant 28 of the top's mutant draw (a table clock gate's inverted clock) survives: it moves one
