@@ -464,8 +464,8 @@ top-route-7 it kept the three cells on wt_n_valid's branch (95.0 ps of hold thro
 to the pair 3 command stage) and hold +4.7 ps (wt_n_plane[609] to tile 3), and wt_n_valid to
 accepted_q[0] +24.3 ps of setup.
 
-Sign-off of top-route-7 as built so far (``signoff run signoff/lutmm.toml --record -j 8``, at commit
-ba7ddae, 38 minutes, drc the longest at 2,213 s)::
+Sign-off of top-route-7 as built so far (``signoff run signoff/lutmm.toml --record -j 8``, on the tree
+that was then committed as ba7ddae, 38 minutes, drc the longest at 2,213 s)::
 
     SIGNOFF PASS lutmm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     figures: ... power_mw=267.06 period_ns=0.83333 setup_slack_ns=0.010161 hold_slack_ns=0.005404
@@ -501,8 +501,8 @@ of hold through it; hold21584 kept its size), ripped up 141 nets and 33 around t
 them in 25 minutes (with the release-3 run on the same cores) to 0 markers. Final stage: setup
 +10.2 ps, hold +4.7 ps.
 
-Sign-off of top-route-7 (``signoff run signoff/lutmm.toml --record -j 8``, at commit 16a8ff9,
-42 minutes, drc the longest at 2,518 s)::
+Sign-off of top-route-7 (``signoff run signoff/lutmm.toml --record -j 8``, at the tree of commit
+16a8ff9, 42 minutes, drc the longest at 2,518 s)::
 
     SIGNOFF PASS lutmm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     figures: ... cell_area_um2=4396.4 wire_length_um=4.2207e+05 power_mw=267.06 period_ns=0.83333
@@ -527,7 +527,7 @@ The project's own checks on the same layout, run one by one at commit 16a8ff9::
 with the damaged-input cases of flat timing, flat clock, SLVT share and spine bound failing as they
 must. The tile's targets, scan flush, flat timing and flat clock (on the tile's sign-off exports of
 the same build folder), the four-state reset check (on the RTL) and their damaged-input cases ran
-earlier in the same build folder at commit ba7ddae, whose checks and tile are those of 16a8ff9, and
-passed. Flat skew rose from 74.7 to 85.2 ps at
+earlier in the same build folder, on the tree that was then committed as ba7ddae, whose checks, RTL
+and tile are those of 16a8ff9, and passed. Flat skew rose from 74.7 to 85.2 ps at
 SS: the latest register is inside tile 11 (g_lane[3].u_lane.lookup[28], 567.8 ps, against 557.2 ps
 for the latest on top-route-6); the earliest is still a spine register (482.6 ps).
