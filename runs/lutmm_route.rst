@@ -531,3 +531,10 @@ earlier in the same build folder, on the tree that was then committed as ba7ddae
 and tile are those of 16a8ff9, and passed. Flat skew rose from 74.7 to 85.2 ps at
 SS: the latest register is inside tile 11 (g_lane[3].u_lane.lookup[28], 567.8 ps, against 557.2 ps
 for the latest on top-route-6); the earliest is still a spine register (482.6 ps).
+
+The same layout under the release bars (``signoff run signoff/lutmm.toml --release --out
+build/signoff_release/lutmm -j 6``, started on the tree of commit 16a8ff9 with runs/signoff.csv as the
+sign-off run above recorded it, 51 minutes with release-3 on the same cores for its first 20, drc
+3,036 s), where nothing may be open and the figures are compared with runs/signoff.csv::
+
+    SIGNOFF PASS lutmm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
