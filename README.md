@@ -106,7 +106,7 @@ platform is read from `$FLOW_HOME/platforms/asap7` at run time.
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, the targets check (and its failure on a damaged copy), `signoff run --early` on both levels, and the four-state reset and spine bound checks with their damaged inputs |
 | `make tile` | the tile from RTL to GDS, LEF and SS, FF and TT Liberty |
-| `make top` | the top from RTL through placement, clock tree, routing, ECO, fill and GDS, with the tile's views |
+| `make top` | the top from RTL through placement, clock tree, routing, ECO, the eco_input round, fill and GDS, with the tile's views |
 | `make signoff` | both levels from the checkout, `signoff run --record` at each level, and every own check; fails unless both levels say SIGNOFF PASS and every own check passes |
 | `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, and each on a damaged input |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, parasitics and constraints of each level in `build/handoff/`, with checksums |
