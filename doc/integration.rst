@@ -197,9 +197,13 @@ session a corner; the mean by runs/clock_insertion.py from the same sessions' pe
      - 46.4 to 51.4 ps
      - 163
 
-The hand-off Liberty's clock tree path arcs on clk_core come from the timer's model of the top alone and
-do not match these figures (at SS a rising edge reads 323.2 ps as the maximum and 466.7 ps as the
-minimum), so balance your tree to the table above, not to those arcs.
+The hand-off Liberty's clock tree path arcs on clk_core do not match these figures: at SS a rising edge
+reads 323.8 ps as the maximum and 463.9 ps as the minimum (top-route-10). The timer's model writer
+(write_timing_model) picks the sinks with the least and the most latency counting a tile's own clock tree
+path from the tile's view, but writes only the latency up to the chosen sink's pin. The maximum is a
+tile's clk_core pin, whose 234 ps inside the tile are left out; the minimum is one of the top's own
+registers. The values are also written without the 5% derating. Balance your tree to the table above,
+not to those arcs.
 
 pclk enters on the west edge at y = 184.5 µm. It runs at 200 MHz and is asynchronous to clk_core, so
 its tree needs no balance with clk_core. In the shift mode both clocks run at 100 MHz. The figures

@@ -106,18 +106,23 @@ Open:
   - Sign-off's mutants check still counts mutant 28 as a survivor: the top's draw is judged by the top
     bench alone, which may not reach inside the design, and no port shows the early write. The project's
     own clock gate bench fails on its change.
-  - The top's hand-off Liberty gives its clk_core clock tree path a minimum above its maximum at SS (466.7
-    against 323.2 ps), against the flat figures; the integration notes tell the chip team to balance to
-    the flat table. The cause is not found. Its output arcs hold only the late table, so hold at the
-    outputs reads optimistic; time it from the netlist and SPEF.
+  - The top's hand-off Liberty gives its clk_core clock tree path a minimum above its maximum at SS (463.9
+    against 323.8 ps). Cause: write_timing_model picks the sinks with the least and most latency counting
+    a tile's own clock tree path from the tile's view, but writes only the latency up to the chosen
+    sink's pin, so the maximum (a tile's clk_core pin) leaves out the 234 ps inside the tile. The
+    integration notes tell the chip team to balance to the flat table; the view is not corrected. Its
+    output arcs hold only the late table, so hold at the outputs reads optimistic; time it from the
+    netlist and SPEF.
   - The tile draws 21.1 mW at TT in the workload's steady window (runs/sustained.rst), more than the
     15.3 mW at which sign-off measured its drop; scaled by power, its drop would be about 0.43% against
     its 0.5% share. The ir check has not been run at that power.
   - The tile's head_bank register drives the whole bank multiplexer, its tightest path; the top's
     placement regions pick their flops by name; the flat clock check counts the clock gates' own clock
     pins toward insertion but not skew (the record of top-route-9 gives their figures and the reason);
-    sign-off's all_levels_cells (490,276) differs from the 573,902 placed cells counted here, and the
-    difference was not looked into.
+    sign-off's all_levels_cells (490,276) is not the placed count: it adds the logic cells of each
+    level's synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,748 for the
+    top, the logic_cells figure of each level's sign-off report), where 573,642 counts the cells of the
+    final netlists.
 - No locked limit was found to misstate the requirements.
 
 ## Using the repository
