@@ -270,3 +270,15 @@ figure does not exist at that stage.
      - 0 judged (drc passes), 0 router markers in both ECO rounds, no wire stub left on a tile outline
      - 4,366
      - `Top routing <lutmm_route.rst>`_
+   * - release-4 (release 1.0)
+     - tile and top
+     - both levels from an empty build folder at commit 5345b8e: GDS, views, SIGNOFF PASS at both levels
+       (also under --release), hand-off folder, every own check passed; the same bytes as top-route-10
+       and the tile but SPEF date lines and the tile's global_route.odb
+     - +9.1 top, +9.5 tile (signoff)
+     - 0
+     - +5.3 top, +2.3 tile (signoff)
+     - 0
+     - 0 judged (drc passes at both levels)
+     - 4,366 top, 5,110 tile
+     - `Release runs <release.rst>`_

@@ -94,3 +94,81 @@ What this run did not cover: it ran neither the sign-off command nor the own che
 stand on the working build's identical bytes), its ECO stage ran at commit ba7ddae before the clone
 moved to 16a8ff9 (the ECO's inputs are the same at both commits, as make's content hashes found), and
 the tile and the top's stages up to the grid were kept from release-2's folder, not rebuilt.
+
+release-4, commit 5345b8e (release 1.0)
+=======================================
+
+A fresh clone of commit 5345b8e (``git clone``), with ``build`` linked to an empty folder under
+/var/cache, run as ``make signoff THREADS=8``. Started at 13:32:45 UTC on 2026-12-26; make's log was last
+written at 17:04:26 (its exit status was not captured; the recipe's last lines below are those of a
+passing run, and it exits non-zero unless both levels say SIGNOFF PASS and every own check passes).
+Every stage was built in this run: nothing was kept from another folder.
+
+Stage times (the databases' write times)::
+
+    tile  synthesis 13:33:43, floorplan 13:33:55, placement 13:36:55, detailed placement 13:37:18,
+          clock tree 13:38:26, global route 13:42:21, detailed route 14:15:11, route repair 14:16:17,
+          fill 14:16:35, final 14:16:52, GDS 14:17:43, SS/FF/TT views 14:18:05 to 14:18:54,
+          the top's tile views (SS, FF) 14:19:58 to 14:20:23
+    top   synthesis 14:19:35, floorplan 14:20:35, grid 14:22:54, placement 14:29:01, detailed
+          placement 14:30:50, clock tree 14:33:04, global route 14:36:42, detailed route 14:55:25,
+          route repair 14:56:22, ECO round 1 15:07:00, ECO round 2 15:16:33, fill 15:16:51, final
+          15:17:08, GDS 15:17:58, SS and FF views 15:18:23 and 15:18:51, TT view 15:23:19 (a
+          prerequisite of the top's sign-off run, so built after the tile's)
+
+Then, as ``make signoff`` orders them: ``signoff run signoff/lutmm_tile.toml --record`` (report written
+at 15:22:52, about four minutes), ``signoff run signoff/lutmm.toml --record`` (15:23 to 15:48:09),
+``make handoff`` (manifest written at 15:53:50) and every own check (15:53 to 17:04:26).
+
+The two ``--release`` runs were started by hand in the same clone on the same build, each with its own
+folder (``--out build/signoff_release/LEVEL``), while make went on: the tile's with ``-j4`` from 15:23:29
+to 15:34:32, during the top's ``--record`` run, and the top's with ``-j6`` from 15:48:27 to 16:36:09,
+during ``make handoff`` and the own checks. Their closing lines::
+
+    SIGNOFF PASS lutmm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lutmm: 31 passed; not applicable: frozen, antenna, faults
+
+Closing lines of ``make signoff``::
+
+    own checks: all passed
+    signoff: lutmm_tile: SIGNOFF PASS lutmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff: lutmm: SIGNOFF PASS lutmm: 30 passed; not applicable: frozen, antenna, faults, record
+
+Both ``--record`` runs passed lock (2 of 2 items: the clone stands beside the specification's lock
+folder this time), and the top's ``rebuilt`` (4 of 4 items: the released LEF and the SS, FF and TT
+Liberty under ``views/`` equal this build's) and ``levels`` (1 of 1). ``--record`` left
+runs/signoff.csv unchanged (``git status`` in the clone was clean after the run, and the hand-off
+manifest says "working tree clean"): every recorded figure of both levels is the committed one. The
+figures of each report.json equal those of the working build's runs (top-route-10 and the tile, in
+both the ``--record`` and the ``--release`` runs) but rtl_simulation_s, the bench's run time.
+
+Comparison with the working build (top-route-10 and the tile at 38f2ebe), file by file with cmp:
+
+- In all, 60 files of the tile, the top and the top's tile views (databases, netlists, DEF, GDS, route
+  guides, Liberty, LEF, SDC and SPEF): 54 are the same bytes, 5 SPEF files differ only in their date
+  line, and one differs (below).
+- Tile: synthesis netlist, every database from floorplan to final but global_route.odb, the GDS,
+  netlist, DEF, the SS, FF and TT Liberty and LEF, and the top's tile views (lutmm_tile_abstract):
+  the same bytes. The SPEF files differ only in their date line. global_route.odb differs in content
+  from byte 18,255,198 on (64 bytes shorter) while the route.odb read from it is the same; the working
+  build's copy was written on 2026-12-25 and was not looked into further.
+- Top: synthesis netlist and every database from floorplan to final (floorplan, pins, taps, grid,
+  place, detail_place, cts, global_route, route, route_repair, eco_1, eco, fill, final), the GDS,
+  netlist, DEF and the SS, FF and TT Liberty and LEF: the same bytes. route, eco_1 and final SPEF
+  differ only in their date line.
+- Hand-off folder (build/handoff, 22 files): the GDS, LEF, Liberty, netlist and SDC files of both
+  levels, power.csv, README.md and readback.rpt are the same bytes; the two SPEF files differ only in
+  their date line, and MANIFEST.tsv only in those two files' checksums. The manifest names the layouts top-route-10 and tile-l6-route-repair
+  (HANDOFF_TOP_RUN and HANDOFF_TILE_RUN), which this run rebuilt byte for byte.
+
+Own checks (15:53 to 17:04): flat timing of the top PASS in 4 of 4 sessions (func SS setup
++2.3 ps, func FF hold +2.3 ps, no pin over a slew or capacitance limit), of the tile in 4 of 4; flat
+clock of the top PASS in 3 of 3 (clk_core 479.4 to 568.0 ps at SS, skew 88.6 ps; 76.5 ps at FF, 80.5
+ps at TT), of the tile in 6 of 6; scan flush of the tile (13 chains) and the top (216 chains); SLVT
+share at most 12.2%; spine bound 5 stages; clock gate bench; sustained 1-bit run at RTL and on the
+final netlists, 1.0000 reductions per cycle, tile output to res_valid 5 cycles (378 s and 526 s);
+and each damaged-input case failed as it must.
+
+What this run did not cover: the ``--release`` runs were started by hand, not by make, and ran beside
+make's own steps on the same cores; their figures equal the ``--record`` runs' but for the bench's
+run time.

@@ -17,12 +17,15 @@ scaled down by ImageMagick.
 
 ## Targets and results
 
-The tile's figures come from its full `signoff run signoff/lutmm_tile.toml --record` on the frozen RTL
-(**SIGNOFF PASS**, 27 checks, rerun at commit 38f2ebe with the die area ceiling of the specification's
-limits, and 28 checks under `--release`). The top's come from the full `signoff run signoff/lutmm.toml --record` of top-route-10
-(**SIGNOFF PASS**, 30 checks; the layout built and checked at commit 59a4d02) and the project's own
-checks on it (`make own-checks`, run at the same commit), unless a cell names another run. Figures are in `runs/signoff.csv`, run records in
-`runs/`, the top's rebuild in `runs/lutmm_route.rst` (top-route-8 to top-route-10).
+The figures come from release-4, the release run of release 1.0 (`runs/release.rst`): a fresh clone
+of commit 5345b8e, with `build` linked to an empty folder, where `make signoff THREADS=8` built both
+levels from RTL to GDS and views, ran `signoff run --record` at each level (tile **SIGNOFF PASS**, 27
+checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off folder and ran every own check (all
+passed), and `signoff run --release` then passed at both levels (28 and 31 checks). The layouts are the
+same bytes as the working build's tile and top-route-10 (SPEF date lines aside), so the run names
+top-route-10 stand for the same layout. Figures are in `runs/signoff.csv`, which the release run's
+`--record` left unchanged; run records are in `runs/`, the top's rebuild in `runs/lutmm_route.rst`
+(top-route-8 to top-route-10).
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
@@ -30,7 +33,7 @@ checks on it (`make own-checks`, run at the same commit), unless a cell names an
 | hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.3 ps, met in both modes at every corner |
 | clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 479.4 to 568.0 ps at SS (329.6 to 406.1 at FF, 382.8 to 463.4 at TT), met (checks/flat_clock.tcl on sign-off's exports of both levels); top-route-7 had 482.6 to 567.8 ps |
 | clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 88.6 ps at SS, 76.5 ps at FF, 80.5 ps at TT, met; the clock gates, clocked ahead of their registers by design, stand apart (`runs/lutmm_route.rst`); top-route-7 had 85.2, 73.4 and 77.4 ps |
-| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +9.5 ps, hold +2.3 ps | func SS setup +2.2 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met; top-route-7 had +7.2 ps |
+| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +9.5 ps, hold +2.3 ps | func SS setup +2.3 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met; top-route-7 had +7.2 ps |
 | SLVT share | at most 28% of cells | 12.2% | 10.6% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
 | static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 267.0 mW, per rail below (feed points in `signoff/lutmm.power.toml`) |
 | die area | at most 9,966 um2 tile, 206,080 um2 top | 9,965.7 um2 | 206,078.9 um2 |
@@ -41,11 +44,11 @@ checks on it (`make own-checks`, run at the same commit), unless a cell names an
 | DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; every router of the top (route stage and both ECO rounds) ended with 0 markers, with no retry |
 | bench coverage | at least 90% lines and branches | 100% lines (137 of 137), 100% branches (36 of 36) | 100% lines (431 of 431), 100% branches (155 of 155) |
 | mutants | at least 85% caught | 30 of 30 | 29 of 30; the survivor, mutant 28, is not seen at the ports, and the project's own bench of the clock gate fails on its change (review row V-1) |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS**; also under `--release` (28 checks) | **SIGNOFF PASS** (top-route-10, 30 checks); also under `--release` (31 checks) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); also under `--release` (28 checks) | **SIGNOFF PASS** (30 checks); also under `--release` (31 checks) |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0, at RTL and on the final netlists of both levels (`make check-sustained-rtl`, `check-sustained-gate`) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5; every tile output reaches res_valid in 5 cycles (checks/spine_bound.py on the final netlist, and the sustained run's watcher) |
 
-The top's static drop per rail as sign-off's ir check reports it: VDD 0.99329% (6.95 mV, at g_tile[4]), VSS 1.0881% (7.62 mV, at g_tile[8]), against 2.5% (top-route-10). Power at the workload's
+The top's static drop per rail as sign-off's ir check reports it: VDD 0.99329% (6.95 mV, at g_tile[4]), VSS 1.0881% (7.62 mV, at g_tile[8]), against 2.5% (release-4). Power at the workload's
 activity is sign-off's figure above; the hand-off folder's `power.csv` and the integration notes give it by
 corner.
 
@@ -59,35 +62,65 @@ specification's limits of each level:
 | tile | 76.896 x 129.600 um, from 54% utilization | 9,965.7 um2 |
 | die (top) | 645.732 x 319.140 um | 206,078.9 um2 |
 
-## Status
+## Release 1.0
 
-Closed: the specification, interface, integration notes and review table; the RTL of both levels at
-full size (LANES = 6); both benches, with line and branch coverage and the mutant bars at both levels,
-and a bench of the clock gate wrapper that fails on mutant 28's change; the tile from RTL to GDS, LEF
-and SS, FF and TT Liberty, signed off with every check; the top from RTL through placement, clock tree,
-routing, a two-round ECO, fill and GDS (`make top`), signed off with every check (top-route-10), with
-flat timing and flat clock insertion and skew over the hierarchy met at SS, FF and TT. The clock tree
-stage builds the trunk with its final SLVT cells and its rule on the trunk's nets only, and a leaf
-buffer beside each edge register; the ECO stage estimates every net that it adds before the next
-repair reads it, reads the port budgets from extracted clock arrivals, and repeats its mends on its own
-extracted result; the ECO's router rips up the wire
-stubs on tile outlines that stopped it on DRT-1231 and needs no retry (`runs/lutmm_route.rst`). `make
-handoff` writes both levels' views with leakage, a manifest and a read-back check of the views
-(`check-view-readback-damaged` shows it failing); `make signoff` and the project's own checks (scan
-flush, four-state reset, flat timing, flat clock, SLVT share, spine bound, clock gate bench, sustained
-run), each seen to fail on a damaged input; the top's released LEF and Liberty views in `views/`, which
-`[[rebuilt]]` entries in its sign-off configuration compare with every later build; the integration
-notes for a chip team (`doc/integration.rst`), the specification's measured size, and the margin
-record (`runs/margin.rst`), which names what limits each level and what to try next; CI in a clean
-clone.
+Release 1.0 is commit 5345b8e (tag `release-1.0`). Its release run, release-4 (`runs/release.rst`),
+cloned that commit afresh, linked `build` to an empty folder and ran `make signoff THREADS=8` from
+13:32:45 to 17:04:26 UTC on 2026-12-26: both levels from RTL to GDS and views, `signoff run --record`
+at both levels (SIGNOFF PASS, 27 and 30 checks), `make handoff` and every own check (all passed). `signoff
+run --release` then passed on that build at both levels (28 and 31 checks), each run started by hand in
+its own `--out` folder. Every database, netlist, GDS, LEF and Liberty of both levels is the same bytes as
+the working build's; the SPEF files differ only in their date line, and one intermediate database of the
+tile (global_route.odb) differs while the routed database read from it does not. The commits after
+5345b8e change only this README, the integration notes and the run records.
 
-Open:
+The hand-off folder, `build/handoff/` (written by `make handoff`, listed with checksums in its
+`MANIFEST.tsv`):
 
-- `make signoff` from an empty build folder has not been run at a commit after 9984980. top-route-10
-  was built in working build folders, from the clock tree stage on (top-route-8) and then twice from
-  the ECO stage on (top-route-9 and top-route-10); the tile and the top's stages up to the clock tree
-  were reused from earlier builds. release 1.0,
-  a clean-checkout run of the whole flow, is the next work.
+| file | what it is |
+|---|---|
+| `lutmm/lutmm.gds` | the top's layout, with the sixteen tiles' layout merged in |
+| `lutmm/lutmm.lef` | the top's abstract |
+| `lutmm/lutmm_ss.lib`, `_ff.lib`, `_tt.lib` | the top's timing views at SS, FF and TT, each written in a session of its own, with cell_leakage_power |
+| `lutmm/lutmm.v` | the top's final netlist, with the tiles as instances |
+| `lutmm/lutmm.spef` | the top's extracted parasitics (one set of RC rules serves every corner) |
+| `lutmm/lutmm.func.sdc`, `lutmm.shift.sdc` | the constraints of the functional and the scan shift mode |
+| `lutmm_tile/` | the same nine files for the tile |
+| `power.csv` | leakage of each level at SS, FF and TT, and sign-off's power at the workload's activity at TT, by level and kind |
+| `readback.rpt` | the read-back of the views in sta against the netlist and SPEF at each corner |
+| `README.md`, `MANIFEST.tsv` | what the folder holds; every file with its size, checksum, run and commit |
+
+### Closed
+
+The specification, interface, integration notes and review table; the RTL of both levels at full size
+(LANES = 6); both benches, with line and branch coverage and the mutant bars at both levels, and a bench
+of the clock gate wrapper that fails on mutant 28's change; the tile from RTL to GDS, LEF and SS, FF and
+TT Liberty, signed off with every check; the top from RTL through placement, clock tree, routing, a
+two-round ECO, fill and GDS (`make top`), signed off with every check, with flat timing and flat clock
+insertion and skew over the hierarchy met at SS, FF and TT. The clock tree stage builds the trunk with
+its final SLVT cells and its rule on the trunk's nets only, and a leaf buffer beside each edge register;
+the ECO stage estimates every net that it adds before the next repair reads it, reads the port budgets
+from extracted clock arrivals, and repeats its mends on its own extracted result; the ECO's router rips
+up the wire stubs on tile outlines that stopped it on DRT-1231 and needs no retry
+(`runs/lutmm_route.rst`). `make handoff` writes both levels' views with leakage, a manifest and a
+read-back check of the views (`check-view-readback-damaged` shows it failing); `make signoff` and the
+project's own checks (scan flush, four-state reset, flat timing, flat clock, SLVT share, spine bound,
+clock gate bench, view read-back, sustained run), each seen to fail on a damaged input; the top's
+released LEF and Liberty views in `views/`, which `[[rebuilt]]` entries in its sign-off configuration
+compare with every later build (they passed in the release run); the integration notes for a chip team
+(`doc/integration.rst`), the specification's measured size, and the margin record (`runs/margin.rst`),
+which names what limits each level and what to try next; the release run from an empty build folder;
+CI in a clean clone.
+
+sign-off's all_levels_cells (490,276) is not the placed count: it adds the logic cells of each level's
+synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,748 for the top, the
+logic_cells figure of each level's sign-off report), where 573,642 counts the cells of the final
+netlists.
+
+### Open
+
+No check fails and no pending row stands. What stays open at release 1.0:
+
 - Weaknesses:
   - The route stage still leaves wire stubs on the north tiles' spine edge, since the router's cell
     grid meets that edge (22 on top-route-8); the ECO rips them up before routing, but a stub that the
@@ -97,15 +130,15 @@ Open:
     placement buffers, and flat setup over the hierarchy +2.3 ps, set by a delay cell (hold26334,
     HB4xp67) on wt_n_valid into tile 7's weight input: the ECO's input-setup mend judges a path at the
     tile's pin, where the tile's view leaves it over the mend's 50 ps bar (`runs/margin.rst`, review row
-    P-5).
+    P-5). Hold margin is +5.3 ps at the top and +2.3 ps in the tile and flat.
   - The final stage's own report reads the constraints before the parasitics (flow/final.tcl, which
     the tile shares), so its input paths read about 8 ps more setup and 11 ps less hold than sign-off
     gives: on top-route-10 it prints hold -3.51 ps where the same database reads +5.07 ps with the
     constraints read again, and sign-off +5.3 ps. The ECO reads them again after the parasitics since
     top-route-10.
-  - Sign-off's mutants check still counts mutant 28 as a survivor: the top's draw is judged by the top
-    bench alone, which may not reach inside the design, and no port shows the early write. The project's
-    own clock gate bench fails on its change.
+  - Sign-off's mutants check counts mutant 28 as a survivor (29 of 30 caught, over the 85% bar): the
+    top's draw is judged by the top bench alone, which may not reach inside the design, and no port
+    shows the early write. The project's own clock gate bench fails on its change.
   - The top's hand-off Liberty gives its clk_core clock tree path a minimum above its maximum at SS (463.9
     against 323.8 ps). Cause: write_timing_model picks the sinks with the least and most latency counting
     a tile's own clock tree path from the tile's view, but writes only the latency up to the chosen
@@ -118,11 +151,26 @@ Open:
     its 0.5% share. The ir check has not been run at that power.
   - The tile's head_bank register drives the whole bank multiplexer, its tightest path; the top's
     placement regions pick their flops by name; the flat clock check counts the clock gates' own clock
-    pins toward insertion but not skew (the record of top-route-9 gives their figures and the reason);
-    sign-off's all_levels_cells (490,276) is not the placed count: it adds the logic cells of each
-    level's synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,748 for the
-    top, the logic_cells figure of each level's sign-off report), where 573,642 counts the cells of the
-    final netlists.
+    pins toward insertion but not skew (the record of top-route-9 gives their figures and the reason).
+- What sign-off's checks leave out, as their notes in the release run say:
+  - drc ran its deck on a sample of windows (36 of the tile's 104, 416 of the top's 2,080); markers
+    in rules that stock blocks break too (14,531 in the tile, 330,594 in the top) are not judged.
+  - lvs: ASAP7 has no LVS deck; the GDS's metal and vias were traced to the cells' pins and no device
+    was extracted. At the top the tiles are traced to their pins, not checked inside.
+  - rtl equivalence compares with scan_en = 0 only and leaves out the scan outputs; in the tile, 60 of
+    17,494 compare points rest on 20,000 random cycles, not a proof.
+  - power comes from activity without cell delays, so glitch power is left out; the top counts each
+    tile at the 15.3 mW of the tile's own run. ir is static, with ideal supplies at the top's bump
+    points and at the tile's M6 pins.
+  - The top is timed with the tiles' Liberty views, not flat (the project's flat timing check covers
+    that); one set of RC rules serves every corner; the shift mode is not searched for crossings;
+    presetn and rst_core_n are timed by set_max_delay alone; crossings checks structure only (Gray
+    coding, pulse widths and the data's stability are left to the bench); neither Liberty nor the SDC
+    limits fanout; nets with a non-default rule are held to the LEF's spacing, not to their rule's.
+- Release record:
+  - The `--release` runs were started by hand beside make, not by `make signoff`.
+  - Why the working build's global_route.odb of the tile differs from the release run's (while the
+    routed database is the same) was not looked into.
 - No locked limit was found to misstate the requirements.
 
 ## Using the repository
