@@ -150,8 +150,12 @@ Comparison with the working build (top-route-10 and the tile at 38f2ebe), file b
 - Tile: synthesis netlist, every database from floorplan to final but global_route.odb, the GDS,
   netlist, DEF, the SS, FF and TT Liberty and LEF, and the top's tile views (lutmm_tile_abstract):
   the same bytes. The SPEF files differ only in their date line. global_route.odb differs in content
-  from byte 18,255,198 on (64 bytes shorter) while the route.odb read from it is the same; the working
-  build's copy was written on 2026-12-25 and was not looked into further.
+  from byte 18,255,198 on (64 bytes shorter) while the route.odb read from it is the same. Both copies
+  have the same input hash and the same log but for run times, and runs/odb_compare.py read from both the
+  same 35,287 instances with their masters, locations, orientations and status, the same 33,968 nets
+  and the same 342,127 route guides in the same stored order; which record holds the differing bytes
+  was not traced. (The script prints other digests for the tile's cts.odb: 35,026 instances, 33,707
+  nets, no guides.)
 - Top: synthesis netlist and every database from floorplan to final (floorplan, pins, taps, grid,
   place, detail_place, cts, global_route, route, route_repair, eco_1, eco, fill, final), the GDS,
   netlist, DEF and the SS, FF and TT Liberty and LEF: the same bytes. route, eco_1 and final SPEF

@@ -169,8 +169,9 @@ No check fails and no pending row stands. What stays open at release 1.0:
     limits fanout; nets with a non-default rule are held to the LEF's spacing, not to their rule's.
 - Release record:
   - The `--release` runs were started by hand beside make, not by `make signoff`.
-  - Why the working build's global_route.odb of the tile differs from the release run's (while the
-    routed database is the same) was not looked into.
+  - Which record of the tile's global_route.odb differs between the working build and the release run
+    was not traced: the instances, nets and route guides read the same from both, and the routed
+    database is the same bytes.
 - No locked limit was found to misstate the requirements.
 
 ## Using the repository
