@@ -16,6 +16,11 @@ write_spef $build/final.spef
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 
+# Read the functional constraints again, as sign-off reads them, with scan_en held at 0. Each port's
+# reference is taken from the registers' mean clock arrival when they are read, and read before the
+# parasitics the top's report gave hold 8.8 ps worse than sign-off's.
+read_sdc constraints/$design.func.sdc
+
 report_stage final
 report_clock_skew
 report_clock_latency
