@@ -1,7 +1,8 @@
 # Project checks and the CI entry
 
 .PHONY: ci ci-function ci-flow ci-tile-function ci-top-function check-targets check-targets-damaged \
-  early-tile early-top check-targets-top signoff signoff-tile signoff-top own-checks
+  early-tile early-top check-targets-top signoff signoff-tile signoff-top own-checks \
+  signoff-release-tile signoff-release-top release
 
 CI := $(BUILD)/ci
 SIGNOFF ?= signoff
@@ -81,6 +82,18 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
+# With RELEASE=1 (make release), the command's release bars follow at each level, each run in its own
+# folder, while the own checks go on beside them
+RELEASE ?= 0
+RELEASE_OUT := $(BUILD)/signoff_release
+RELEASE_LEVELS := $(if $(filter 1,$(RELEASE)),release_lutmm_tile release_lutmm)
+
+signoff-release-tile:
+	-$(SIGNOFF) run signoff/lutmm_tile.toml --release -j 4 --out $(RELEASE_OUT)/lutmm_tile
+
+signoff-release-top:
+	-$(SIGNOFF) run signoff/lutmm.toml --release -j 6 --out $(RELEASE_OUT)/lutmm
+
 signoff: tile top top-views
 	@mkdir -p $(BUILD)/signoff_runs
 	@status=0; \
@@ -88,10 +101,22 @@ signoff: tile top top-views
 	  $(MAKE) --no-print-directory signoff-top 2>&1 | tee $(BUILD)/signoff_runs/lutmm.log; \
 	  $(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff_runs/handoff.log; \
 	  grep -q '^handoff: MANIFEST' $(BUILD)/signoff_runs/handoff.log || { echo "signoff: handoff failed"; status=1; }; \
+	  release=""; \
+	  if [ "$(RELEASE)" = 1 ]; then \
+	    echo "signoff: release runs start at $$(date -u +%H:%M:%S)"; \
+	    { $(MAKE) --no-print-directory signoff-release-tile > $(BUILD)/signoff_runs/release_lutmm_tile.log 2>&1; \
+	      $(MAKE) --no-print-directory signoff-release-top > $(BUILD)/signoff_runs/release_lutmm.log 2>&1; } & release=$$!; \
+	  fi; \
 	  $(MAKE) --no-print-directory own-checks 2>&1 | tee $(BUILD)/signoff_runs/own_checks.log; \
 	  tail -n 1 $(BUILD)/signoff_runs/own_checks.log | grep -q '^own checks: all passed' || status=1; \
-	  for level in lutmm_tile lutmm; do \
+	  if [ -n "$$release" ]; then wait $$release; echo "signoff: release runs ended at $$(date -u +%H:%M:%S)"; fi; \
+	  for level in lutmm_tile lutmm $(RELEASE_LEVELS); do \
 	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $(BUILD)/signoff_runs/$$level.log | tail -n 1); \
 	    echo "signoff: $$level: $${verdict:-no verdict}"; \
 	    echo "$$verdict" | grep -q '^SIGNOFF PASS' || status=1; \
 	  done; exit $$status
+
+# A release: every level from the checkout, sign-off with its figures recorded, the hand-off, the own checks
+# and the release bars at both levels
+release:
+	@$(MAKE) --no-print-directory signoff RELEASE=1
