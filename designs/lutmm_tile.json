@@ -27,7 +27,8 @@
       "+test=sparse +seed=3",
       "+test=full +seed=4",
       "+test=fifo +seed=5",
-      "+test=reset +seed=6"
+      "+test=reset +seed=6",
+      "+test=sustained"
     ]
   },
   "spec": "doc/spec.rst",

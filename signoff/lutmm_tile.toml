@@ -75,3 +75,9 @@ load_ff = 5.0
 [[goal]]
 figure = "die_area_um2"
 max = 9965.8
+
+# Power in the steady window of the sustained 1-bit run, which drives the tile as the top does in that use
+[power]
+workload = "test=sustained"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -89,6 +89,9 @@ module lutmm_tile_tb;
   int passes_low = 1;
   int passes_high = 6;
   int reset_every = 0;
+  bit junk_fields = 1'b1;
+  int bus_period = 0;
+  int bus_busy = 0;
 
   // pseudo-random source
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -288,6 +291,11 @@ module lutmm_tile_tb;
   int issued_passes = 0;
   int issue_count = 0;
   int bubble_count = 0;
+  int opened_vectors = 0;
+  int window_from_edge = -1;
+  int window_cycles = 0;
+  real window_from_ns = 0.0;
+  real window_to_ns = 0.0;
   int expect_kind[RING];
   logic [TILE_PART_W-1:0] expect_data[RING];
   bit output_checks = 1'b0;
@@ -325,15 +333,22 @@ module lutmm_tile_tb;
     occupancy = available;
 
     // Junk on every field that is not in use
-    cmd_bank = random_bit();
-    cmd_first = random_bit();
-    cmd_last = random_bit();
-    cmd_act_bank = random_bit();
-    cmd_act_slot = 2'(random32());
-    cmd_act_data = random64();
-    wt_plane = {8{random32()}};
-    wt_scale = random64();
-    wt_zero = random32();
+    if (junk_fields) begin
+      cmd_bank = random_bit();
+      cmd_first = random_bit();
+      cmd_last = random_bit();
+      cmd_act_bank = random_bit();
+      cmd_act_slot = 2'(random32());
+      cmd_act_data = random64();
+      wt_plane = {8{random32()}};
+      wt_scale = random64();
+      wt_zero = random32();
+    end
+
+    // Activation bus busy with the other tiles' beats, as the top's distributor drives it
+    if (bus_period > 0 && running && !in_reset && land % bus_period < bus_busy) begin
+      cmd_act_data = random64();
+    end
     cmd_issue = 1'b0;
     cmd_act_write = 1'b0;
     wt_valid = 1'b0;
@@ -395,6 +410,10 @@ module lutmm_tile_tb;
       if (!vector_open) begin
         passes_left = vector_passes_queue.pop_front();
         vector_open = 1'b1;
+        opened_vectors++;
+
+        // Open the steady window at the first result of the second vector
+        if (window_cycles > 0 && opened_vectors == 2) window_from_edge = land + 7;
       end
       if (plane_index == 0) begin
         pass_bits = pass_bits_queue.pop_front();
@@ -475,6 +494,10 @@ module lutmm_tile_tb;
       endcase
     end
     expect_kind[slot] = EXPECT_NONE;
+
+    // Steady window for power
+    if (window_from_edge > 0 && edge_count == window_from_edge) window_from_ns = $realtime;
+    if (window_from_edge > 0 && edge_count == window_from_edge + window_cycles) window_to_ns = $realtime;
     if (edge_count >= max_cycles) begin
       fail($sformatf("watchdog: %0d cycles, %0d of %0d vectors made, %0d results checked", edge_count, vectors_made,
                      vectors_total, results_checked));
@@ -531,6 +554,20 @@ module lutmm_tile_tb;
     end else if (test_name == "reset") begin
       reset_every = 300;
       vectors_total = 1500;
+    end else if (test_name == "sustained") begin
+      percent_valid = 100;
+      percent_ready = 100;
+      percent_issue = 100;
+      percent_act = 100;
+      percent_junk = 0;
+      junk_fields = 1'b0;
+      fixed_bits = 1;
+      passes_low = 96;
+      passes_high = 96;
+      vectors_total = 8;
+      bus_period = 96;
+      bus_busy = 64;
+      window_cycles = 576;
     end
     void'($value$plusargs("vectors=%d", vectors_total));
     void'($value$plusargs("bits=%d", fixed_bits));
@@ -553,6 +590,13 @@ module lutmm_tile_tb;
     repeat (RING) @(posedge clk_core);
     $display("tile bench: %0d vectors, %0d passes, %0d planes, %0d bubbles inside passes, %0d results checked", vectors_made,
              issued_passes, issue_count, bubble_count, results_checked);
+    if (window_cycles > 0) begin
+      if (window_to_ns <= window_from_ns) fail("the steady window did not close");
+      $display("tile bench: steady window of %0d cycles from %0.3f ns to %0.3f ns", window_cycles, window_from_ns,
+               window_to_ns);
+      $display("FIGURE steady_from_ns %0.3f", window_from_ns);
+      $display("FIGURE steady_to_ns %0.3f", window_to_ns);
+    end
     if (results_checked == 0) fail("no result was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
