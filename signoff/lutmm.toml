@@ -84,3 +84,9 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["port_clear", "u_core_reset.sync_stage"]
 reason = "rst_core_n asserts asynchronously and is released through the core reset synchronizer; its asserted level also clears the result port register at once, so that res_valid and res_data fall without a clock (specification, Core reset alone)"
+
+# Power in the steady window of the sustained 1-bit workload; the feed points come from signoff/lutmm.power.toml
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -309,6 +309,8 @@ module lutmm_tb;
   int window_latency = 0;
   int latency_max = 0;
   int vector_first_edge[$];
+  real vector_first_ns[$];
+  real window_first_ns = 0.0;
 
   // Queue one pass with its expected result
   task automatic queue_pass(input vector_t acts, input int bits, input logic [TILES*CODES_W-1:0] codes,
@@ -593,13 +595,22 @@ module lutmm_tb;
                                  north_accept_edge[last_beat] : south_accept_edge[last_beat]);
       if (latency > latency_max) latency_max = latency;
       if (measure && vector >= window_vector_first && vector <= window_vector_last) begin
-        if (window_first_edge < 0) window_first_edge = core_edge;
+        if (window_first_edge < 0) begin
+          window_first_edge = core_edge;
+          window_first_ns = $realtime;
+        end
         window_results++;
         if (latency > window_latency) window_latency = latency;
       end
     end
-    while (vector_first_edge.size() <= vector) vector_first_edge.push_back(-1);
-    if (vector_first_edge[vector] < 0) vector_first_edge[vector] = core_edge;
+    while (vector_first_edge.size() <= vector) begin
+      vector_first_edge.push_back(-1);
+      vector_first_ns.push_back(0.0);
+    end
+    if (vector_first_edge[vector] < 0) begin
+      vector_first_edge[vector] = core_edge;
+      vector_first_ns[vector] = $realtime;
+    end
   endtask
 
   // Check the core domain at every edge
@@ -855,6 +866,7 @@ module lutmm_tb;
   task automatic open_window(input int first, input int last);
     measure = 1'b1;
     vector_first_edge.delete();
+    vector_first_ns.delete();
     window_vector_first = first;
     window_vector_last = last;
     window_first_edge = -1;
@@ -880,6 +892,14 @@ module lutmm_tb;
              window_vector_last, window_first_edge, vector_first_edge[window_vector_last + 1] - 1);
     $display("FIGURE reductions_per_cycle %0.4f", rate);
     $display("FIGURE result_latency_cycles %0d", window_latency);
+
+    // Steady window for power, the same cycles as the rate
+    if (rate > 0.0) begin
+      $display("workload: steady window from %0.3f ns to %0.3f ns", window_first_ns,
+               vector_first_ns[window_vector_last + 1]);
+      $display("FIGURE steady_from_ns %0.3f", window_first_ns);
+      $display("FIGURE steady_to_ns %0.3f", vector_first_ns[window_vector_last + 1]);
+    end
     measure = 1'b0;
     if (rate < 1.0) fail($sformatf("sustained rate %0.4f is below one result per cycle", rate));
   endtask
