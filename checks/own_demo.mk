@@ -63,3 +63,5 @@ integration-power: $(FLAT_LIBRARIES)
 	  grep -qx "flat: PASS lutmm_func_$$corner" $(POWER)/$$corner.log \
 	    || { echo "integration-power: FAIL at $$corner, see $(POWER)/$$corner.log"; exit 1; }; \
 	done
+	@$(PYTHON_EXE) flow/handoff.py corners --run $(HANDOFF_TOP_RUN) --out runs/power_corners.csv \
+	  $(foreach corner,$(POWER_CORNERS),$(POWER)/$(corner).log)

@@ -276,7 +276,10 @@ them for sign-off. If your bump pitch, pad size or supply pairing differs, run t
 with your feed points.
 
 Static IR drop is at most 3% per rail from the bump to any cell. Because the drops of the levels add, the
-macro shares it out as below, and the chip's own drop above the bumps is not part of it.
+macro shares it out as below, and the chip's own drop above the bumps is not part of it. Sign-off measures
+both levels in the steady window of the sustained 1-bit run (B = 1, one result per cycle), which is what
+the macro draws in use: the tile with its bench's sustained run (21.13 mW at TT), and the top with its
+bench's workload run, counting each tile at the tile's figure (367.3 mW at TT).
 
 .. list-table::
    :header-rows: 1
@@ -287,56 +290,58 @@ macro shares it out as below, and the chip's own drop above the bumps is not par
      - Measured
    * - top (bump to a tile's M6 pins and the spine's cells)
      - 2.5%
-     - 1.09% on VSS, 0.99% on VDD, with sign-off's power of 267.1 mW at TT (its ir check of
-       top-route-7)
+     - 1.50% on VSS, 1.37% on VDD, at sign-off's 367.3 mW
    * - tile (M6 pin to a cell)
      - 0.5%
-     - |tile_ir| (sign-off of the routed tile, at |tile_power|)
+     - 0.31% on VDD and on VSS, at sign-off's 21.13 mW
    * - total
      - 3%
-     - at most 1.40%
+     - at most 1.81%
 
-Power in the steady window of the sustained 1-bit run (B = 1, one result per cycle), for the whole
-macro:
+Power in the same window, for the whole macro:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Corner
+     - Sign-off, TT
      - SS, 0.63 V, 100 C
      - TT, 0.7 V, 25 C
      - FF, 0.77 V, 0 C
    * - Macro
+     - 367.3 mW
      - 306.7 mW
      - 366.3 mW
      - 481.8 mW
    * - One tile
+     - 21.13 mW
      - 17.65 mW
      - 21.07 mW
      - 27.72 mW
    * - The top's own cells
-     - 24.23 mW
-     - 29.22 mW
-     - 38.28 mW
+     - 29.20 mW
+     - 24.21 mW
+     - 29.19 mW
+     - 38.25 mW
    * - Leakage of the macro, included above
+     - 
      - 10.4 mW
      - 1.5 mW
      - 0.9 mW
 
-runs/power_corners.tcl made these figures, one flat timing session a corner on the final netlists of
-top-route-7 and their extracted parasitics, with the activity of the run's steady window, 576 cycles from
-the first result of vector 1 (checks/sustained_run.py with --saif, ``make integration-power``). In that
-simulation tile 0 ran at gate level and the other fifteen tiles in RTL, so every tile counts at tile 0's
-power, which makes the macro's figure an estimate. The clock wiring of your tree, the port drivers and the
-accumulation buffer are not included. Sign-off's power check of top-route-7 reads 267.1 mW at TT, lower,
-because it averages over the whole run, reset and configuration included, and counts each tile at its
-own sign-off figure of |tile_power|.
+The sign-off column and the drops above come from sign-off's power and ir checks of the routed tile and of
+top-route-10 (runs/workload_power.rst). The other columns come from runs/power_corners.tcl, one flat timing
+session a corner on the final netlists of top-route-10 and their extracted parasitics, with the activity of
+the top bench's steady window (checks/sustained_run.py with --saif, ``make integration-power``, which
+writes runs/power_corners.csv). In that simulation tile 0 ran at gate level and the other fifteen tiles in
+RTL, so every tile counts at tile 0's power, which makes the macro's figure an estimate. Sign-off's tile
+figure comes from the tile bench, which drives the tile as the top does in that run. Neither counts glitch
+power, the clock wiring of your tree, the port drivers or the accumulation buffer. The hand-off folder's
+power.csv gives both sets of figures with the run that made each.
 
-A tile at 21.07 mW draws about 2.1 W/mm² over its die, more than the 1.4 W/mm² for which the grid was
-planned, and more than the power at which sign-off measured the drops above. Scaled by power, the drops
-at the steady window would be about 0.43% in the tile and 1.49% in the top, 1.92% in all, within each
-share. These are proportions, not runs.
+A tile at 21.13 mW draws about 2.1 W/mm² over its die, more than the 1.4 W/mm² for which the grid was
+planned, and its drops above are measured at that density.
 
 Resets
 ======

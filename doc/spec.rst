@@ -35,7 +35,7 @@ specification, and the chip-level requirements in the Coaming-LUTMM integration 
 .. |tile_outline| replace:: 76.896 x 129.600 µm
 .. |tile_clock| replace:: 247 ps insertion delay at SS, 30 ps skew and 21 ps clock slew
 .. |tile_ir| replace:: 0.31%
-.. |tile_power| replace:: 15.2 mW at TT
+.. |tile_power| replace:: 21.13 mW at TT
 .. |block_outline| replace:: 645.732 x 319.140 µm
 .. |tb_weight| replace:: 380 ps (estimate)
 .. |tb_command| replace:: 400 ps (estimate)
@@ -795,12 +795,14 @@ Layers and power
 Static IR drop is at most 3% per rail over the hierarchy. Because the drops of the levels add, the limit
 is shared as 2.5% for the top and 0.5% for the tile. Power enters from the chip's bumps over the block,
 one VDD and one VSS bump every 50 µm, each on a 16 µm pad whose footprint on the M9 straps gives the feed
-points. Measured on the routed tile, a tile draws |tile_power| in the tile bench's ``cases`` run, about
-1.4 W/mm² over its die, and the grid is sized for that density. The tile's static IR drop, measured on
-the routed tile, is |tile_ir|, against its 0.5%. With one feed point per bump the top's drop would be
-about 2.4% at this density, and feeding across each pad's footprint halves it (Coaming-LUTMM design
-review, DR-7). The top's drop is not yet measured, because the top is not yet routed. The Coaming-LUTMM
-integration notes state the bump assumption for the chip.
+points. The grid was sized for the 15.2 mW that a tile drew over the tile bench's whole ``cases`` run,
+about 1.4 W/mm² over its die. With one feed point per bump the top's drop would be about 2.4% at that
+density, and feeding across each pad's footprint halves it (Coaming-LUTMM design review, DR-7). In the
+steady window of the sustained 1-bit run, which is what the block draws in use, a tile draws
+|tile_power|, about 2.1 W/mm². Sign-off measures both levels at that window: the tile's static drop is
+|tile_ir|, against its 0.5%, and the top's, with each tile counted at |tile_power|, is 1.37% on VDD and
+1.50% on VSS, against its 2.5% (top-route-10). The Coaming-LUTMM integration notes state the bump
+assumption for the chip.
 
 SLVT cells are at most 28% of the cells at each level and over the hierarchy, for the chip's leakage
 budget.
@@ -989,7 +991,7 @@ measures them.
    * - Tile static IR drop
      - |tile_ir|
      - measured on the routed tile
-   * - Tile power in the tile bench's ``cases`` run
+   * - Tile power in the steady window of the sustained 1-bit run
      - |tile_power|
      - measured on the routed tile
    * - Placed cells in the block

@@ -56,7 +56,7 @@ view_readback = env READBACK_DIR=$(2) READBACK_LEVEL=$(1) READBACK_OUT=$(3) READ
 
 # Write the folder, read its views back, then list every file with its checksum
 # The manifest comes last, so that a folder whose views fail the read-back has none.
-handoff: $(HANDOFF_SOURCES) $(FLAT_LIBRARIES)
+handoff: $(HANDOFF_SOURCES) $(FLAT_LIBRARIES) runs/power_corners.csv
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)/readback
 	@$(PYTHON_EXE) flow/handoff.py folder --build $(BUILD) --work $(HANDOFF_WORK) --out $(HANDOFF) \
 	  --top-run "$(HANDOFF_TOP_RUN)" --tile-run "$(HANDOFF_TILE_RUN)"
