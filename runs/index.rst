@@ -282,3 +282,15 @@ figure does not exist at that stage.
      - 0 judged (drc passes at both levels)
      - 4,366 top, 5,110 tile
      - `Release runs <release.rst>`_
+   * - signoff-workload (tile and top-route-10)
+     - tile and top
+     - sign-off again on the unchanged layouts, with power and static drop measured in the steady window
+       of the sustained 1-bit run: tile SIGNOFF FAIL on record alone (its power figure moved from 15.30 to
+       21.13 mW), top power and ir pass at 367.27 mW, 1.50% worst drop
+     - +9.5 tile (signoff)
+     - 0
+     - +2.3 tile (signoff)
+     - 
+     - 
+     - 
+     - `Power at the workload <workload_power.rst>`_
