@@ -168,5 +168,6 @@ include checks/checks.mk
 include checks/own_sim.mk
 include checks/own_gate.mk
 include checks/own_flat.mk
+include checks/own_views.mk
 include checks/own_demo.mk
 include flow/handoff.mk

@@ -66,14 +66,15 @@ ci:
 OWN_CHECKS := check-targets check-targets-damaged check-targets-top check-scan-flush-tile check-scan-flush-top \
   check-scan-flush-damaged check-reset-x check-reset-x-damaged check-flat-timing-tile check-flat-clock-tile \
   check-flat-timing-top check-flat-clock-top check-slvt check-spine-bound check-flat-damaged check-clock-gate \
-  check-clock-gate-damaged check-view-readback-damaged check-sustained-rtl check-sustained-gate check-sustained-damaged
+  check-clock-gate-damaged check-view-readback-damaged check-sustained-rtl check-sustained-gate check-sustained-damaged \
+  check-views-top check-views-damaged
 
 signoff-tile: tile
 	-$(SIGNOFF) run signoff/lutmm_tile.toml --record
 
 # The released views that [[rebuilt]] compares are built ahead of the run; the hand-off folder, which
 # copies sign-off's power figures, follows it
-signoff-top: top top-views $(TOP)/views/lutmm_tt.lib $(foreach suffix,ss ff tt,$(BUILD)/handoff_work/lutmm_$(suffix).lib)
+signoff-top: top top-views $(foreach suffix,ss ff tt,$(BUILD)/handoff_work/lutmm_$(suffix).lib $(BUILD)/handoff_work/lutmm_$(suffix)_early.lib)
 	-$(SIGNOFF) run signoff/lutmm.toml --record
 
 own-checks:

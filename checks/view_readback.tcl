@@ -433,8 +433,12 @@ set corners [setting READBACK_CORNERS "SS FF TT"]
 set modes [setting READBACK_MODES "func shift"]
 set figures {}
 set failures {}
+# The top's views come from flat timing of both levels, so the top's netlist with the tile's views is no
+# measure of them; check-views-top compares them with flat timing instead.
+set compare_arcs [setting READBACK_ARCS 1]
 foreach corner $corners {
-    if {![session view $corner] || ![session arcs $corner]} continue
+    if {![session view $corner]} continue
+    if {$compare_arcs && ![session arcs $corner]} continue
     foreach mode $modes {
         session slack $corner $mode
     }
@@ -444,8 +448,12 @@ foreach corner $corners {
 set report_path [setting READBACK_REPORT $out/readback_$level.rpt]
 set report [open $report_path w]
 puts $report "Read-back of the $level views in $folder against the netlist and parasitics"
-puts $report [format "Agreement: input constraints within %.1f ps; output late delays from %.1f ps earlier to %.1f ps later than the netlist" \
-    $input_tolerance $output_earlier $output_later]
+if {$compare_arcs} {
+    puts $report [format "Agreement: input constraints within %.1f ps; output late delays from %.1f ps earlier to %.1f ps later than the netlist" \
+        $input_tolerance $output_earlier $output_later]
+} else {
+    puts $report "Arcs not compared with this netlist: the views come from flat timing, and check-views-top compares them with it"
+}
 foreach corner $corners {
     set items {}
     if {[dict exists $figures $corner]} {
@@ -469,7 +477,8 @@ foreach corner $corners {
 # Judge
 # Each corner must have run, so a missing view fails like a damaged one.
 foreach corner $corners {
-    if {![dict exists $figures $corner netlist_ports] && ![string match "*_${corner}_*" [join $failures]]} {
+    set ran [expr {$compare_arcs ? "netlist_ports" : "ports"}]
+    if {![dict exists $figures $corner $ran] && ![string match "*_${corner}_*" [join $failures]]} {
         lappend failures "$corner did not run"
     }
 }

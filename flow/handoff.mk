@@ -9,10 +9,32 @@ HANDOFF_TOP_RUN ?= top-route-10
 HANDOFF_TILE_RUN ?= tile-l6-route-repair
 READBACK_THREADS ?= 2
 
-# The top's typical view needs the tile's typical view, which the top's stages never read.
-# The addition is private, so that the tile's own view is not built with itself in its libraries.
-$(TOP)/views/lutmm_tt.lib: private TYPICAL_LIBS += $(TILE)/views/lutmm_tile_tt.lib
-$(TOP)/views/lutmm_tt.lib: $(TILE)/views/lutmm_tile_tt.lib
+# The top's early and late views, a flat session a corner: corner, suffix
+# The session times both levels' final netlists with their parasitics (checks/flat/load.tcl) at the
+# budgets' driver and load, writes every port's figures and the two views from them.
+VIEW_THREADS ?= 3
+VIEW_DRIVER ?= BUFx4_ASAP7_75t_R
+VIEW_LOAD_FF ?= 5.0
+$(TOP)/hash/flat_views: FORCE
+	$(call content_hash,flow/lutmm/flat_views.tcl flow/port_timing.tcl checks/flat/load.tcl constraints/lutmm.func.sdc,$(VIEW_DRIVER) $(VIEW_LOAD_FF))
+
+define flat_view_rules
+$(TOP)/views/lutmm_$(2).lib: $(TOP)/hash/flat_views $(TOP)/final.v $(TOP)/final.spef $(TILE)/final.v $(TILE)/final.spef \
+  $(FLAT_LIBRARIES)
+	@mkdir -p $(TOP)/views $(TOP)/logs
+	@echo "$(1) views of lutmm from flat timing"
+	@start=$$$$(date +%s); env BUILD=$(BUILD) VIEW_LEVEL=lutmm VIEW_CORNER=$(1) VIEW_OUT=$(TOP)/views VIEW_LIBERTY=1 \
+	  VIEW_DRIVER=$(VIEW_DRIVER) VIEW_LOAD_FF=$(VIEW_LOAD_FF) FLAT_LIBS="$$(FLAT_LIBS_$(1))" \
+	  $(STA) -threads $(VIEW_THREADS) -no_splash -exit flow/lutmm/flat_views.tcl > $(TOP)/logs/flat_views_$(1).log 2>&1 \
+	  || { tail -20 $(TOP)/logs/flat_views_$(1).log; exit 1; }; \
+	  grep -q '^views: PASS' $(TOP)/logs/flat_views_$(1).log || { tail -20 $(TOP)/logs/flat_views_$(1).log; exit 1; }; \
+	  echo "$(1) views of lutmm written in $$$$(( $$$$(date +%s) - start )) s"
+
+$(TOP)/views/lutmm_$(2)_early.lib $(TOP)/views/lutmm_ports_$(2).tsv: $(TOP)/views/lutmm_$(2).lib ;
+endef
+$(eval $(call flat_view_rules,SS,ss))
+$(eval $(call flat_view_rules,FF,ff))
+$(eval $(call flat_view_rules,TT,tt))
 
 # Leakage at a corner and the Liberty views that carry it: corner, suffix, libraries' variable
 # The tile's leakage goes into its view first, so that the top's report counts each tile from that view.
@@ -38,6 +60,10 @@ $(HANDOFF_WORK)/lutmm_$(2).leakage: $(TOP)/final.odb $(TOP)/final.spef flow/leak
 $(HANDOFF_WORK)/lutmm_$(2).lib: $(TOP)/views/lutmm_$(2).lib $(HANDOFF_WORK)/lutmm_$(2).leakage flow/handoff.py
 	@$(PYTHON_EXE) flow/handoff.py liberty --view $$< --leakage $(HANDOFF_WORK)/lutmm_$(2).leakage \
 	  --block-leakage $(HANDOFF_WORK)/lutmm_tile_$(2).leakage --out $$@
+
+$(HANDOFF_WORK)/lutmm_$(2)_early.lib: $(TOP)/views/lutmm_$(2)_early.lib $(HANDOFF_WORK)/lutmm_$(2).leakage flow/handoff.py
+	@$(PYTHON_EXE) flow/handoff.py liberty --view $$< --leakage $(HANDOFF_WORK)/lutmm_$(2).leakage \
+	  --block-leakage $(HANDOFF_WORK)/lutmm_tile_$(2).leakage --out $$@
 endef
 $(eval $(call leakage_rules,slow,ss,SLOW))
 $(eval $(call leakage_rules,fast,ff,FAST))
@@ -46,10 +72,12 @@ $(eval $(call leakage_rules,typical,tt,TYPICAL))
 HANDOFF_SOURCES := $(TOP)/final.gds $(TOP)/views/lutmm.lef $(TOP)/final.v $(TOP)/final.spef \
   $(TILE)/final.gds $(TILE)/views/lutmm_tile.lef $(TILE)/final.v $(TILE)/final.spef \
   $(foreach level,lutmm lutmm_tile,$(foreach suffix,ss ff tt,$(HANDOFF_WORK)/$(level)_$(suffix).lib)) \
+  $(foreach suffix,ss ff tt,$(HANDOFF_WORK)/lutmm_$(suffix)_early.lib) \
   $(foreach level,lutmm lutmm_tile,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 
 # Read-back of a folder's views in sta: level, folder, output folder, corners (all three by default)
 view_readback = env READBACK_DIR=$(2) READBACK_LEVEL=$(1) READBACK_OUT=$(3) READBACK_THREADS=$(READBACK_THREADS) \
+  READBACK_ARCS=$(if $(filter lutmm,$(1)),0,1) \
   READBACK_CORNERS="$(or $(4),SS FF TT)" \
   READBACK_LIBS_SS="$(FLAT_LIBS_SS)" READBACK_LIBS_FF="$(FLAT_LIBS_FF)" READBACK_LIBS_TT="$(FLAT_LIBS_TT)" STA=$(STA) \
   $(STA) -no_splash -exit checks/view_readback.tcl

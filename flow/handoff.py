@@ -12,6 +12,9 @@ import sys
 
 CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 SUFFIXES = {"SS": "ss", "FF": "ff", "TT": "tt"}
+FLAT_LIBERTY_NOTE = ("Written by flow/lutmm/flat_views.tcl from flat timing of both levels, without derate, at the "
+                     "budgets' driver and load. flow/handoff.py added cell_leakage_power from report_power of the final "
+                     "database and parasitics at this corner (flow/leakage.tcl).")
 LIBERTY_NOTE = ("Written by write_timing_model in flow/views.tcl. flow/handoff.py added cell_leakage_power from report_power "
                 "of the final database and parasitics at this corner (flow/leakage.tcl) and ordered each pin's timing "
                 "groups by related pin and timing type.")
@@ -21,9 +24,12 @@ LIBERTY_NOTE = ("Written by write_timing_model in flow/views.tcl. flow/handoff.p
 FILES = [
     ("lutmm", "lutmm.gds", "lutmm/final.gds", "top", "", "layout, with the tile's layout merged into its sixteen instances"),
     ("lutmm", "lutmm.lef", "lutmm/views/lutmm.lef", "top-views", "", "abstract"),
-    ("lutmm", "lutmm_ss.lib", "lutmm/views/lutmm_ss.lib", "top-views", "SS", "timing view"),
-    ("lutmm", "lutmm_ff.lib", "lutmm/views/lutmm_ff.lib", "top-views", "FF", "timing view"),
-    ("lutmm", "lutmm_tt.lib", "lutmm/views/lutmm_tt.lib", "handoff", "TT", "timing view"),
+    ("lutmm", "lutmm_ss.lib", "lutmm/views/lutmm_ss.lib", "top-views", "SS", "late timing view (read_liberty -max)"),
+    ("lutmm", "lutmm_ss_early.lib", "lutmm/views/lutmm_ss_early.lib", "top-views", "SS", "early timing view (read_liberty -min)"),
+    ("lutmm", "lutmm_ff.lib", "lutmm/views/lutmm_ff.lib", "top-views", "FF", "late timing view (read_liberty -max)"),
+    ("lutmm", "lutmm_ff_early.lib", "lutmm/views/lutmm_ff_early.lib", "top-views", "FF", "early timing view (read_liberty -min)"),
+    ("lutmm", "lutmm_tt.lib", "lutmm/views/lutmm_tt.lib", "top-views", "TT", "late timing view (read_liberty -max)"),
+    ("lutmm", "lutmm_tt_early.lib", "lutmm/views/lutmm_tt_early.lib", "top-views", "TT", "early timing view (read_liberty -min)"),
     ("lutmm", "lutmm.v", "lutmm/final.v", "top", "", "netlist, with the tiles as instances of lutmm_tile"),
     ("lutmm", "lutmm.spef", "lutmm/final.spef", "top", "SS TT FF", "parasitics of the top's own nets, one extraction for every corner"),
     ("lutmm", "lutmm.func.sdc", "constraints/lutmm.func.sdc", "", "", "constraints, functional mode"),
@@ -114,7 +120,7 @@ def add_leakage(args):
 
     # Check the view against the figure
     library = re.search(r'^library\s*\(\s*"?(\w+?)"?\s*\)', text, re.MULTILINE)
-    if not library or library.group(1) != f"{figure['level']}_{SUFFIXES[corner]}":
+    if not library or library.group(1) not in (f"{figure['level']}_{SUFFIXES[corner]}", f"{figure['level']}_{SUFFIXES[corner]}_early"):
         fail(f"{args.view} is not the {corner} view of {figure['level']}")
     if "cell_leakage_power" in text:
         fail(f"{args.view} already has a cell_leakage_power")
@@ -140,7 +146,8 @@ def add_leakage(args):
     indent = cell.group(1) + "  "
     line = f"{indent}cell_leakage_power : {figure['leakage_w'] / scale:.1f};\n"
     text = text[:at] + line + text[at:]
-    text, count = re.subn(r'^(\s*comment\s*:\s*)"[^"]*"\s*;', rf'\1"{LIBERTY_NOTE}";', text, count=1, flags=re.MULTILINE)
+    note = FLAT_LIBERTY_NOTE if "flat_views.tcl" in text[:2000] else LIBERTY_NOTE
+    text, count = re.subn(r'^(\s*comment\s*:\s*)"[^"]*"\s*;', rf'\1"{note}";', text, count=1, flags=re.MULTILINE)
     if count != 1:
         fail(f"{args.view} has no library comment")
     with open(args.out, "w") as handle:
@@ -225,7 +232,9 @@ def write_readme(args, leakage, reports):
         "## Corners and parasitics",
         "",
         "The timing views are written one corner a session: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF",
-        "(0.77 V, 0 C). The kit's extraction rules hold one set of RC, so each level's SPEF is one extraction",
+        "(0.77 V, 0 C). The top has a late and an early view at each corner, written from flat timing of both",
+        "levels: read the late one with read_liberty -max and the early one with read_liberty -min. The",
+        "integration notes give their clock tree paths and derates. The kit's extraction rules hold one set of RC, so each level's SPEF is one extraction",
         "that serves SS, TT and FF alike. The top's SPEF holds the top's own nets only. To time the macro flat,",
         "read the tile's SPEF once for each tile instance (read_spef -path).",
         "",

@@ -92,10 +92,19 @@ runs/lutmm_final.png: $(TOP)/final.odb flow/lutmm/picture_session.tcl flow/lutmm
 
 top-picture: runs/lutmm_place.png runs/lutmm_final.png
 
-# The top's own views
-$(eval $(call view_rules,lutmm,$(TOP_SETTINGS)))
-$(TOP)/views/lutmm_ss.lib $(TOP)/views/lutmm_ff.lib: $(TILE_VIEWS)
-top-views: $(TOP)/views/lutmm_ss.lib $(TOP)/views/lutmm_ff.lib
+# The top's own views: the abstract here, the early and late Liberty views from flat timing in
+# flow/handoff.mk, which knows the flat checks' Liberty
+$(TOP)/hash/abstract: FORCE
+	$(call content_hash,flow/lutmm/abstract.tcl flow/kit.tcl,lutmm)
+
+$(TOP)/views/lutmm.lef: $(TOP)/hash/abstract $(TOP)/final.odb
+	@mkdir -p $(TOP)/views $(TOP)/logs
+	@echo "abstract of lutmm"
+	@env DESIGN=lutmm LEVEL_BUILD=$(TOP) $(OPENROAD) -no_init -no_splash -exit flow/lutmm/abstract.tcl \
+	  > $(TOP)/logs/abstract.log 2>&1 || { tail -20 $(TOP)/logs/abstract.log; exit 1; }
+
+TOP_VIEWS := $(TOP)/views/lutmm.lef $(foreach suffix,ss ff tt,$(TOP)/views/lutmm_$(suffix).lib $(TOP)/views/lutmm_$(suffix)_early.lib)
+top-views: $(TOP_VIEWS)
 
 # Supply feed points for sign-off from the bump map, generated from the top's grid and committed
 top-bumps: $(TOP)/grid.odb
