@@ -35,7 +35,7 @@ define view_check_corners
 	    CHECK_OUT=$(VIEW_CHECKS) CHECK_TAG=$(1)_$$corner CHECK_LIBS="$$libraries" \
 	    CHECK_DRIVER=$(VIEW_DRIVER) CHECK_LOAD_FF=$(VIEW_LOAD_FF) \
 	    $(STA) -threads 1 -no_splash -exit checks/view_check.tcl > $$log 2>&1; status=$$?; \
-	  grep -E '^view check: ($(1)_|  [a-z])' $$log | grep -v 'failing' ; \
+	  grep -E '^view check: ($(1)_|  [a-z])' $$log | grep -v '^view check:   failing'; \
 	  grep -E '^view check:   failing' $$log | head -n 12; \
 	  if [ $$status -eq 0 ] && grep -q "^view check: PASS $(1)_$$corner" $$log; then \
 	    echo "$(1): $$corner passed in $$(( $$(date +%s) - start )) s"; \

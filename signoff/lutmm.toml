@@ -34,7 +34,8 @@ gds = "build/lutmm_tile/final.gds"
 lib = { slow = "build/lutmm_tile/views/lutmm_tile_ss.lib", fast = "build/lutmm_tile/views/lutmm_tile_ff.lib", typical = "build/lutmm_tile/views/lutmm_tile_tt.lib" }
 
 # The top's released views (views/README.md): a rebuild must give what the chip received. The Liberty
-# views are the hand-off's, with leakage and sorted timing groups, built ahead of this run.
+# views are the hand-off's, with leakage and sorted timing groups, built ahead of this run: a late view
+# and an early view at each corner.
 [[rebuilt]]
 committed = "views/lutmm.lef"
 built = "build/lutmm/views/lutmm.lef"
@@ -44,12 +45,24 @@ committed = "views/lutmm_ss.lib"
 built = "build/handoff_work/lutmm_ss.lib"
 
 [[rebuilt]]
+committed = "views/lutmm_ss_early.lib"
+built = "build/handoff_work/lutmm_ss_early.lib"
+
+[[rebuilt]]
 committed = "views/lutmm_ff.lib"
 built = "build/handoff_work/lutmm_ff.lib"
 
 [[rebuilt]]
+committed = "views/lutmm_ff_early.lib"
+built = "build/handoff_work/lutmm_ff_early.lib"
+
+[[rebuilt]]
 committed = "views/lutmm_tt.lib"
 built = "build/handoff_work/lutmm_tt.lib"
+
+[[rebuilt]]
+committed = "views/lutmm_tt_early.lib"
+built = "build/handoff_work/lutmm_tt_early.lib"
 
 # The die at RTL freeze, 645.732 x 319.140 um around sixteen tiles, as a bound from here on
 [[goal]]
