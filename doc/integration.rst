@@ -197,13 +197,8 @@ session a corner; the mean by runs/clock_insertion.py from the same sessions' pe
      - 46.4 to 51.4 ps
      - 163
 
-The hand-off Liberty's clock tree path arcs on clk_core do not match these figures: at SS a rising edge
-reads 323.8 ps as the maximum and 463.9 ps as the minimum (top-route-10). The timer's model writer
-(write_timing_model) picks the sinks with the least and the most latency counting a tile's own clock tree
-path from the tile's view, but writes only the latency up to the chosen sink's pin. The maximum is a
-tile's clk_core pin, whose 234 ps inside the tile are left out; the minimum is one of the top's own
-registers. The values are also written without the 5% derating. Balance your tree to the table above,
-not to those arcs.
+The hand-off Liberty views carry the same insertion as clock tree path arcs on clk_core and pclk,
+counted from the pin rather than from the driver's input (see Timing views).
 
 pclk enters on the west edge at y = 184.5 µm. It runs at 200 MHz and is asynchronous to clk_core, so
 its tree needs no balance with clk_core. In the shift mode both clocks run at 100 MHz. The figures
@@ -217,7 +212,7 @@ macro's own registers. For an input it is the latest arrival of your signal at t
 edge, and for an output the time that your logic needs after the pin before the next edge. The minimum
 external delay is 0 for every port, for hold. The macro assumes a BUFx4_ASAP7_75t_R driver on every input
 and a load of 5 fF on every output; a stronger driver or a lighter load only helps. Time your side with
-the hand-off Liberty of the macro, which holds these arcs at SS and FF.
+the macro's hand-off Liberty views (see Timing views).
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +253,158 @@ Sign-off of top-route-7 met every budget at SS, TT and FF in both modes with 5% 
 +5.4 ps), with the mean arrival at the macro's own registers at 504.7 ps at SS, 406.6 ps at TT and
 352.8 ps at FF for clk_core, and 81.8, 59.8 and 48.0 ps for pclk. rst_core_n and presetn are
 asynchronous and have no budget. Drive each from a glitch-free source.
+
+Timing views
+============
+
+The hand-off folder holds two Liberty views of the macro at each corner: a late view (lutmm_ss.lib,
+lutmm_tt.lib, lutmm_ff.lib) and an early view (lutmm_ss_early.lib and so on). In the session of a corner,
+read the late view for the maximum delays and the early view for the minimum delays::
+
+    read_liberty -max lutmm_ss.lib
+    read_liberty -min lutmm_ss_early.lib
+
+Both views hold the same pins, pin capacitances, setup and hold constraints and clock tree paths. They
+differ only in the clock-to-output arcs, which are the latest arrival at each output in the late view,
+for your setup checks, and the earliest in the early view, for your hold checks. A late view read alone
+serves both sides and makes your hold checks at the macro's outputs optimistic by the difference, 21
+to 25 ps at SS on the result port.
+
+flow/lutmm/flat_views.tcl writes the views from flat timing of both levels' final netlists with each
+level's extracted parasitics, one sta session a corner (``make top-views``). The boundary is the
+budgets' own: a BUFx4_ASAP7_75t_R drives every input, clocks included, and 5 fF loads every output.
+Each clock starts at its pin and is propagated, the two clocks are asynchronous, and scan_en is left
+free, so the scan paths have arcs too. The timer's own early and late delay calculation is used, with no
+derate and no clock uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Arc
+     - Pins
+     - Value
+   * - setup_rising, hold_rising
+     - every input with a load
+     - scalars for a rising and a falling input, against the clock of the registers that the input
+       reaches; the setup against the earliest arrival of that clock, the hold against the latest
+   * - rising_edge
+     - every output
+     - clock pin to output, tables over the external load from 1.44 to 92.16 fF with 5 fF as one of
+       the points, each point timed flat; the output's own net is in the tables, so its pin has no
+       capacitance
+   * - min_clock_tree_path, max_clock_tree_path
+     - clk_core, pclk
+     - the least and the greatest insertion from the pin to a register clock pin
+
+An input pin's capacitance is its net's, with the kit's rise and fall range. The inputs pprot[2:0] have
+no load and no arcs.
+
+Derates
+-------
+
+The views carry no derate. Your timer derates the macro's arcs like those of any cell: a cell-delay
+derate scales its clock-to-output arcs, and its setup and hold constraints, being timing checks, stay as
+written unless you derate checks. This is how the project's sign-off of the macro times its sixteen
+tiles, whose views also carry no derate, under the top's 5% derates. The paths inside the macro were
+signed off flat with 5% OCV against the port budgets above.
+
+Clock tree paths
+----------------
+
+A clock tree path arc gives the insertion from the clock pin to the register clock pins of the macro,
+tiles included, midway between the early and the late arrival of each. Clock gates are not counted.
+checks/flat_clock.tcl measures the same arrivals from the clock's ideal edge at the input of the
+BUFx4_ASAP7_75t_R that drives the pin, so its figures (see Clocks) are the arcs plus that driver's delay
+into the pin. Its 5% derates move the midpoint by at most 0.5 ps.
+For a rising edge of clk_core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Rising edge of clk_core
+     - SS
+     - TT
+     - FF
+   * - Clock tree path arcs, min to max
+     - 473.7 to 562.2 ps
+     - 378.9 to 459.3 ps
+     - 326.3 to 402.8 ps
+   * - Driver's delay into the pin
+     - 5.3 ps
+     - 3.7 ps
+     - 3.0 ps
+   * - Both, from the driver's input
+     - 479.0 to 567.5 ps
+     - 382.5 to 463.0 ps
+     - 329.3 to 405.7 ps
+   * - checks/flat_clock.tcl
+     - 479.4 to 568.0 ps
+     - 382.8 to 463.4 ps
+     - 329.6 to 406.1 ps
+
+pclk's arcs read 73.0 to 78.3 ps at SS, 53.2 to 58.3 ps at TT and 42.2 to 47.3 ps at FF.
+
+Checking the views
+------------------
+
+checks/view_check.tcl (``make check-views-top``) instantiates the views in a wrapper, reads them in sta
+as the chip would, late with -max and early with -min, and times every pin under the same boundary.
+Each figure counts from the clock's ideal edge at the driver's input, so both sides include the
+driver's delay into their own pin: the input setup and hold constraints, the output's early and late
+arrival at 5 fF, and each clock's least and greatest insertion (for the views, their clock tree path
+arc plus the driver's delay). The flat figures are those that flow/lutmm/flat_views.tcl wrote in the
+same session as the views (build/lutmm/views/lutmm_ports_ss.tsv and so on). The check fails where a view
+is optimistic by more than 2 ps or differs by more than 5 ps either way, and lists the pins by class
+with their worst difference.
+
+On the working build of top-route-10 the views pass at SS, TT and FF. Every difference is within 0.7 ps,
+from the driver's delay into a lumped pin capacitance against the extracted net. The views of release
+1.0 fail at every corner (``make check-views-damaged``), with 15,196 of 19,966 figures over the limits at
+SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Worst difference, view minus flat, SS
+     - Release 1.0
+     - These views
+     - Limit
+   * - clk_core max clock tree path, rising
+     - -238.1 ps
+     - -0.3 ps
+     - -2 / +5 ps
+   * - clk_core min clock tree path, rising
+     - -9.4 ps
+     - -0.3 ps
+     - -5 / +2 ps
+   * - result outputs, early
+     - +36.2 ps
+     - -0.3 ps
+     - -5 / +2 ps
+   * - result outputs, late
+     - +11.1 ps
+     - -0.3 ps
+     - -2 / +5 ps
+   * - weight inputs, hold
+     - +13.8 ps
+     - -0.2 ps
+     - -2 / +5 ps
+   * - weight inputs, setup
+     - -8.1 ps
+     - +0.3 ps
+     - -2 / +5 ps
+
+The tile's own views (lutmm_tile in the hand-off folder), which the project's sign-off of the macro
+reads for the sixteen tiles, are single views written by the timer's model writer from the tile alone.
+``make check-views-tile`` compares them with the tile's flat timing and fails at every corner: their
+output arcs hold only the late delays (up to 23 ps optimistic for hold at SS), their clock tree paths
+are up to 13.7 ps short, and their setup and hold constraints, written without the budgets' driver,
+differ by up to 7 ps. The sign-off configuration takes one Liberty file a corner for a block, so these
+views stay as they are, and the macro's hold at the tiles' outputs is shown by flat timing over the
+hierarchy instead.
 
 Power
 =====
