@@ -493,4 +493,8 @@ if {[llength $failures]} {
 puts $report "PASS"
 close $report
 puts "view readback: report $report_path"
-puts "view readback: PASS $level, [llength $corners] corners ([join $corners { }]), views agree with the netlist"
+if {$compare_arcs} {
+    puts "view readback: PASS $level, [llength $corners] corners ([join $corners { }]), views agree with the netlist"
+} else {
+    puts "view readback: PASS $level, [llength $corners] corners ([join $corners { }]), views read back; their arcs are check-views-top's"
+}

@@ -1,9 +1,5 @@
 # Port timing at the budgets' driver and load
 
-# Every figure counts from the clock's ideal edge at the driver's input, as the chip's timer does when
-# the budgets' driver feeds each input pin. No derate and no uncertainty are set, so each figure is the
-# nominal delay of the block itself. Times are in ps.
-
 proc port_ps {seconds} { expr {$seconds * 1e12} }
 
 # Read the clock periods of a level's functional constraints, by clock port
@@ -111,9 +107,11 @@ proc port_slack {pin property} {
     return $value
 }
 
-# Measure every figure of the current design
-# Returns a dict: {port figure clock} -> {rise fall}, with figure one of setup, hold (inputs), late,
-# early (outputs), tree_min, tree_max (clock ports), and drive_min, drive_max (the driver's delay).
+# Measure every figure of the current design, in ps
+# Each figure counts from the clock's ideal edge at the driver's input, as the chip's timer sees the
+# macro behind the budgets' driver, so the driver's delay into the pin is in every figure. The result
+# maps {port figure clock} to {rise fall}: setup, hold (inputs), late, early (outputs), tree_min,
+# tree_max (clock ports), drive_min, drive_max (the driver's delay into the pin).
 proc port_figures {periods {registers 1}} {
     lassign [port_lists $periods] clocks inputs outputs
     set figures {}

@@ -1,8 +1,4 @@
-# Early and late timing views from flat timing, one corner a session
-
-# The session times both netlists with each level's parasitics, as checks/flat/load.tcl reads them, at
-# the budgets' driver and load, and writes the figures of every port. With VIEW_LIBERTY=1 it also writes
-# a late view (read_liberty -max) and an early view (read_liberty -min) from them.
+# Early and late timing views from flat timing
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. port_timing.tcl]
