@@ -285,7 +285,7 @@ derate and no clock uncertainty.
      - Pins
      - Value
    * - setup_rising, hold_rising
-     - every input with a load
+     - every input that reaches a register
      - scalars for a rising and a falling input, against the clock of the registers that the input
        reaches; the setup against the earliest arrival of that clock, the hold against the latest
    * - rising_edge
@@ -297,8 +297,8 @@ derate and no clock uncertainty.
      - clk_core, pclk
      - the least and the greatest insertion from the pin to a register clock pin
 
-An input pin's capacitance is its net's, with the kit's rise and fall range. The inputs pprot[2:0] have
-no load and no arcs.
+An input pin's capacitance is its net's, with the kit's rise and fall range. The APB inputs that no
+register reads (pprot, pstrb[3:2] and pwdata[31:16]) have no arcs.
 
 Derates
 -------
