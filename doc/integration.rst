@@ -267,8 +267,8 @@ read the late view for the maximum delays and the early view for the minimum del
 Both views hold the same pins, pin capacitances, setup and hold constraints and clock tree paths. They
 differ only in the clock-to-output arcs, which are the latest arrival at each output in the late view,
 for your setup checks, and the earliest in the early view, for your hold checks. A late view read alone
-serves both sides and makes your hold checks at the macro's outputs optimistic by the difference, 21
-to 25 ps at SS on the result port.
+serves both sides and makes your hold checks at the macro's outputs optimistic by the difference: at
+SS, 21 to 25 ps on the result port, 41 ps on wt_n_ready and 85 ps on act_ready.
 
 flow/lutmm/flat_views.tcl writes the views from flat timing of both levels' final netlists with each
 level's extracted parasitics, one sta session a corner (``make top-views``). The boundary is the
@@ -306,8 +306,8 @@ Derates
 The views carry no derate. Your timer derates the macro's arcs like those of any cell: a cell-delay
 derate scales its clock-to-output arcs, and its setup and hold constraints, being timing checks, stay as
 written unless you derate checks. This is how the project's sign-off of the macro times its sixteen
-tiles, whose views also carry no derate, under the top's 5% derates. The paths inside the macro were
-signed off flat with 5% OCV against the port budgets above.
+tiles, whose views also carry no derate, under the top's 5% derates. The macro itself was signed off
+with 5% OCV against the port budgets above, and met them in flat timing over the hierarchy too.
 
 Clock tree paths
 ----------------
@@ -316,8 +316,7 @@ A clock tree path arc gives the insertion from the clock pin to the register clo
 tiles included, midway between the early and the late arrival of each. Clock gates are not counted.
 checks/flat_clock.tcl measures the same arrivals from the clock's ideal edge at the input of the
 BUFx4_ASAP7_75t_R that drives the pin, so its figures (see Clocks) are the arcs plus that driver's delay
-into the pin. Its 5% derates move the midpoint by at most 0.5 ps.
-For a rising edge of clk_core:
+into the pin. Its 5% derates move the midpoint by at most 0.5 ps. For a rising edge of clk_core:
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +356,8 @@ arrival at 5 fF, and each clock's least and greatest insertion (for the views, t
 arc plus the driver's delay). The flat figures are those that flow/lutmm/flat_views.tcl wrote in the
 same session as the views (build/lutmm/views/lutmm_ports_ss.tsv and so on). The check fails where a view
 is optimistic by more than 2 ps or differs by more than 5 ps either way, and lists the pins by class
-with their worst difference.
+with their worst difference. In the table below, a limit of -2 / +5 ps allows 2 ps on the optimistic
+side, which for a setup constraint or a late arrival is the smaller value, and 5 ps on the other.
 
 On the working build of top-route-10 the views pass at SS, TT and FF. Every difference is within 0.7 ps,
 from the driver's delay into a lumped pin capacitance against the extracted net. The views of release
