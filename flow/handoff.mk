@@ -57,13 +57,15 @@ $(HANDOFF_WORK)/lutmm_$(2).leakage: $(TOP)/final.odb $(TOP)/final.spef flow/leak
 	  || { tail -20 $(HANDOFF_WORK)/logs/leakage_lutmm_$(2).log; exit 1; }
 	@grep '^leakage:' $(HANDOFF_WORK)/logs/leakage_lutmm_$(2).log
 
-$(HANDOFF_WORK)/lutmm_$(2).lib: $(TOP)/views/lutmm_$(2).lib $(HANDOFF_WORK)/lutmm_$(2).leakage flow/handoff.py
+$(HANDOFF_WORK)/lutmm_$(2).lib: $(TOP)/views/lutmm_$(2).lib $(HANDOFF_WORK)/lutmm_$(2).leakage flow/handoff.py \
+  $(TOP)/views/lutmm.lef
 	@$(PYTHON_EXE) flow/handoff.py liberty --view $$< --leakage $(HANDOFF_WORK)/lutmm_$(2).leakage \
-	  --block-leakage $(HANDOFF_WORK)/lutmm_tile_$(2).leakage --out $$@
+	  --block-leakage $(HANDOFF_WORK)/lutmm_tile_$(2).leakage --abstract $(TOP)/views/lutmm.lef --out $$@
 
-$(HANDOFF_WORK)/lutmm_$(2)_early.lib: $(TOP)/views/lutmm_$(2)_early.lib $(HANDOFF_WORK)/lutmm_$(2).leakage flow/handoff.py
+$(HANDOFF_WORK)/lutmm_$(2)_early.lib: $(TOP)/views/lutmm_$(2)_early.lib $(HANDOFF_WORK)/lutmm_$(2).leakage flow/handoff.py \
+  $(TOP)/views/lutmm.lef
 	@$(PYTHON_EXE) flow/handoff.py liberty --view $$< --leakage $(HANDOFF_WORK)/lutmm_$(2).leakage \
-	  --block-leakage $(HANDOFF_WORK)/lutmm_tile_$(2).leakage --out $$@
+	  --block-leakage $(HANDOFF_WORK)/lutmm_tile_$(2).leakage --abstract $(TOP)/views/lutmm.lef --out $$@
 endef
 $(eval $(call leakage_rules,slow,ss,SLOW))
 $(eval $(call leakage_rules,fast,ff,FAST))

@@ -13,8 +13,9 @@ import sys
 CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 SUFFIXES = {"SS": "ss", "FF": "ff", "TT": "tt"}
 FLAT_LIBERTY_NOTE = ("Written by flow/lutmm/flat_views.tcl from flat timing of both levels, without derate, at the "
-                     "budgets' driver and load. flow/handoff.py added cell_leakage_power from report_power of the final "
-                     "database and parasitics at this corner (flow/leakage.tcl).")
+                     "budgets' driver and load. flow/handoff.py added the area of the abstract's outline and "
+                     "cell_leakage_power from report_power of the final database and parasitics at this corner "
+                     "(flow/leakage.tcl).")
 LIBERTY_NOTE = ("Written by write_timing_model in flow/views.tcl. flow/handoff.py added cell_leakage_power from report_power "
                 "of the final database and parasitics at this corner (flow/leakage.tcl) and ordered each pin's timing "
                 "groups by related pin and timing type.")
@@ -145,6 +146,15 @@ def add_leakage(args):
     at = area.end() if area else cell.end()
     indent = cell.group(1) + "  "
     line = f"{indent}cell_leakage_power : {figure['leakage_w'] / scale:.1f};\n"
+
+    # Give a view without an area the outline of its abstract
+    if not area and args.abstract:
+        with open(args.abstract) as handle:
+            size = re.search(rf"^MACRO {figure['level']}\s*$.*?^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;",
+                             handle.read(), re.MULTILINE | re.DOTALL)
+        if not size:
+            fail(f"{args.abstract} gives no SIZE of {figure['level']}")
+        line = f"{indent}area : {float(size.group(1)) * float(size.group(2)):.3f};\n" + line
     text = text[:at] + line + text[at:]
     note = FLAT_LIBERTY_NOTE if "flat_views.tcl" in text[:2000] else LIBERTY_NOTE
     text, count = re.subn(r'^(\s*comment\s*:\s*)"[^"]*"\s*;', rf'\1"{note}";', text, count=1, flags=re.MULTILINE)
@@ -351,6 +361,7 @@ def main():
     liberty.add_argument("--view", required=True)
     liberty.add_argument("--leakage", required=True)
     liberty.add_argument("--block-leakage", help="leakage of the hardened block at the same corner")
+    liberty.add_argument("--abstract", help="LEF whose outline gives the area of a view without one")
     liberty.add_argument("--out", required=True)
     for name in ("folder", "manifest"):
         command = commands.add_parser(name)
