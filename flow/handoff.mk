@@ -11,7 +11,9 @@ READBACK_THREADS ?= 2
 
 # The top's early and late views, a flat session a corner: corner, suffix
 # The session times both levels' final netlists with their parasitics (checks/flat/load.tcl) at the
-# budgets' driver and load, writes every port's figures and the two views from them.
+# budgets' driver and load, writes every port's figures and the two views from them. It names the flow's
+# files, since load.tcl would otherwise take sign-off's exports where a run has left them, and the views
+# must not depend on whether sign-off ran first.
 VIEW_THREADS ?= 3
 VIEW_DRIVER ?= BUFx4_ASAP7_75t_R
 VIEW_LOAD_FF ?= 5.0
@@ -24,6 +26,8 @@ $(TOP)/views/lutmm_$(2).lib: $(TOP)/hash/flat_views $(TOP)/final.v $(TOP)/final.
 	@mkdir -p $(TOP)/views $(TOP)/logs
 	@echo "$(1) views of lutmm from flat timing"
 	@start=$$$$(date +%s); env BUILD=$(BUILD) VIEW_LEVEL=lutmm VIEW_CORNER=$(1) VIEW_OUT=$(TOP)/views VIEW_LIBERTY=1 \
+	  LUTMM_NETLIST=$(TOP)/final.v LUTMM_SPEF=$(TOP)/final.spef LUTMM_TILE_NETLIST=$(TILE)/final.v \
+	  LUTMM_TILE_SPEF=$(TILE)/final.spef \
 	  VIEW_DRIVER=$(VIEW_DRIVER) VIEW_LOAD_FF=$(VIEW_LOAD_FF) FLAT_LIBS="$$(FLAT_LIBS_$(1))" \
 	  $(STA) -threads $(VIEW_THREADS) -no_splash -exit flow/lutmm/flat_views.tcl > $(TOP)/logs/flat_views_$(1).log 2>&1 \
 	  || { tail -20 $(TOP)/logs/flat_views_$(1).log; exit 1; }; \
