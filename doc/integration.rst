@@ -404,7 +404,7 @@ output arcs hold only the late delays (up to 23 ps optimistic for hold at SS), t
 are up to 13.7 ps short, and their setup and hold constraints, written without the budgets' driver,
 differ by up to 7 ps. The sign-off configuration takes one Liberty file a corner for a block, so these
 views stay as they are, and the macro's hold at the tiles' outputs is shown by flat timing over the
-hierarchy instead.
+hierarchy instead. Time the tiles inside the macro from their netlist and SPEF, not from these views.
 
 Power
 =====

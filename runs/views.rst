@@ -75,8 +75,10 @@ Before and after
 Not done
 ========
 
-The tile's views are still the model writer's single views, and check-views-tile fails on them; it is
-not among the own checks of ``make signoff``. The top's sign-off takes one Liberty file a corner for the
-tile, so an early view of the tile has no place there, and changing the tile's views would change the
-top's sign-off timing. The flat figures that the check compares with are those of the generator's own
+The tile's views are still the model writer's single views, and check-views-tile fails on them. It is
+one of the own checks of ``make signoff``, which fails on it, and stands in signoff/pending as a listed
+miss. The top's sign-off takes one Liberty file a corner for the tile, so an early view of the tile has
+no place there. Views characterized at the budgets' driver would also move the top's sign-off hold: its
+worst paths end at tile inputs (+5.3 ps at FF), where such views' hold constraints read up to 7 ps
+larger. The flat figures that the check compares with are those of the generator's own
 session, so the check proves the views as written and read back, not a second flat measurement.
