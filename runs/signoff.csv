@@ -1,6 +1,8 @@
 name,figure,value
 lutmm,bench_reductions_per_cycle,1
 lutmm,bench_result_latency_cycles,15
+lutmm,bench_steady_from_ns,332.349
+lutmm,bench_steady_to_ns,812.733
 lutmm,cell_area_um2,4365.82
 lutmm,core_area_um2,205038
 lutmm,die_area_um2,206079
@@ -9,11 +11,13 @@ lutmm,exceptions,18
 lutmm,hold_slack_ns,0.005344
 lutmm,max_delays_ns,15.833
 lutmm,period_ns,0.83333
-lutmm,power_mw,267.037
+lutmm,power_mw,367.275
 lutmm,setup_slack_ns,0.009068
 lutmm,synth_cells,17974
 lutmm,timed_endpoints,25676
 lutmm,wire_length_um,421718
+lutmm_tile,bench_steady_from_ns,96.327
+lutmm_tile,bench_steady_to_ns,576.711
 lutmm_tile,cell_area_um2,5110.07
 lutmm_tile,core_area_um2,9524.36
 lutmm_tile,die_area_um2,9965.72
@@ -21,7 +25,7 @@ lutmm_tile,excepted_endpoints,0
 lutmm_tile,exceptions,2
 lutmm_tile,hold_slack_ns,0.002297
 lutmm_tile,period_ns,0.83333
-lutmm_tile,power_mw,15.2961
+lutmm_tile,power_mw,21.1296
 lutmm_tile,setup_slack_ns,0.009532
 lutmm_tile,synth_cells,31553
 lutmm_tile,timed_endpoints,22340
