@@ -176,3 +176,33 @@ and each damaged-input case failed as it must.
 What this run did not cover: the ``--release`` runs were started by hand, not by make, and ran beside
 make's own steps on the same cores; their figures equal the ``--record`` runs' but for the bench's
 run time.
+
+release-5, commit 173154f (release 1.1)
+=======================================
+
+A fresh clone of commit 173154f (``git clone``, tag release-1.1), with ``build`` linked to an empty folder
+under /var/cache, run as ``make release THREADS=8``, the release command that now starts the ``--release``
+runs itself. Started at 00:01:28 UTC on 2026-12-27. Every stage was built in this run.
+
+Stage times (make's log and the databases' write times)::
+
+    tile  synthesis 00:01, detailed route done by 00:58, GDS and SS, FF and TT views before the top
+    top   floorplan 00:58, placement 01:08, clock tree, global route and detailed route by 01:37,
+          route repair 01:38, ECO rounds to about 02:04, fill, final and GDS, the abstract, and the
+          flat SS, FF and TT views (382, 380 s and about 380 s, one after another)
+
+Then, as ``make release`` orders them: ``signoff run signoff/lutmm_tile.toml --record`` and ``signoff
+run signoff/lutmm.toml --record``, ``make handoff``, and from 03:00:53 the own checks beside the two
+``--release`` runs. Closing lines of the ``--record`` runs::
+
+    SIGNOFF PASS lutmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lutmm: 30 passed; not applicable: frozen, antenna, faults, record
+
+The top's ``rebuilt`` passed 7 of 7 items (the released LEF and the six Liberty views under ``views/``
+equal this build's) and ``levels`` 1 of 1. ``--record`` wrote the power figures at the workload into
+runs/signoff.csv (tile 21.1296 mW, top 367.275 mW, and each level's steady window), the same file as the
+working build's ``--record`` runs wrote; commit c3ce5e3 carries it. The hand-off manifest names commit
+173154f with that one modified path.
+
+The final databases, GDS and netlists of both levels, and the top's SS view, are the same bytes as the
+working build's (cmp). The own checks and the ``--release`` runs had not ended when this was written.

@@ -17,25 +17,26 @@ scaled down by ImageMagick.
 
 ## Targets and results
 
-The figures come from release-4, the release run of release 1.0 (`runs/release.rst`): a fresh clone
-of commit 5345b8e, with `build` linked to an empty folder, where `make signoff THREADS=8` built both
-levels from RTL to GDS and views, ran `signoff run --record` at each level (tile **SIGNOFF PASS**, 27
-checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off folder and ran every own check (all
-passed), and `signoff run --release` then passed at both levels (28 and 31 checks). The layouts are the
-same bytes as the working build's tile and top-route-10 (SPEF date lines aside), so the run names
-top-route-10 stand for the same layout. Figures are in `runs/signoff.csv`, which the release run's
-`--record` left unchanged; run records are in `runs/`, the top's rebuild in `runs/lutmm_route.rst`
-(top-route-8 to top-route-10).
+The figures come from release-5, the release run of release 1.1 (`runs/release.rst`): a fresh clone
+of commit 173154f (tag `release-1.1`), with `build` linked to an empty folder, where `make release
+THREADS=8` built both levels from RTL to GDS and views, ran `signoff run --record` at each level (tile
+**SIGNOFF PASS**, 27 checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off
+folder, and then started the own checks and `signoff run --release` at both levels, which had not ended
+when this README was written (`runs/release.rst` gives their state). The layouts
+are the same bytes as the working build's tile and top-route-10 (SPEF date lines aside), so the run names
+top-route-10 stand for the same layout. Figures are in `runs/signoff.csv`; run records are in `runs/`, the
+top's rebuild in `runs/lutmm_route.rst` (top-route-8 to top-route-10).
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
 | clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +9.1 ps, met at SS, TT and FF in both modes; top-route-7 had +10.2 ps, top-route-6 +22.3 ps (`runs/margin.rst` names what limits it) |
 | hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.3 ps, met in both modes at every corner |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 479.4 to 568.0 ps at SS (329.6 to 406.1 at FF, 382.8 to 463.4 at TT), met (checks/flat_clock.tcl on sign-off's exports of both levels); top-route-7 had 482.6 to 567.8 ps |
-| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 88.6 ps at SS, 76.5 ps at FF, 80.5 ps at TT, met; the clock gates, clocked ahead of their registers by design, stand apart (`runs/lutmm_route.rst`); top-route-7 had 85.2, 73.4 and 77.4 ps |
-| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +9.5 ps, hold +2.3 ps | func SS setup +2.3 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met; top-route-7 had +7.2 ps |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 479.4 to 568.0 ps at SS (329.6 to 406.1 at FF, 382.8 to 463.4 at TT), met (checks/flat_clock.tcl on sign-off's exports of both levels); the top's Liberty views give the same insertion from the pin as their clock tree paths |
+| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 88.6 ps at SS, 76.5 ps at FF, 80.5 ps at TT, met; the clock gates, clocked ahead of their registers by design, stand apart (`runs/lutmm_route.rst`) |
+| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +9.5 ps, hold +2.3 ps | func SS setup +2.3 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met |
 | SLVT share | at most 28% of cells | 12.2% | 10.6% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
-| static IR drop, from the bump map | 0.5% tile, 2.5% top | 0.31% | signoff ir passes at 267.0 mW, per rail below (feed points in `signoff/lutmm.power.toml`) |
+| power, sign-off at TT in the sustained 1-bit run's steady window | | 21.13 mW | 367.27 mW, each tile counted at 21.13 mW |
+| static IR drop, from the bump map, at that power | 0.5% tile, 2.5% top, 3% in all | 0.31% on VDD and VSS | 1.37% on VDD, 1.50% on VSS; 1.81% in all on the worst rail (feed points in `signoff/lutmm.power.toml`) |
 | die area | at most 9,966 um2 tile, 206,080 um2 top | 9,965.7 um2 | 206,078.9 um2 |
 | tile utilization and outline | 54%, about 1:1.7 | 54.1%, 76.9 x 129.6 um (1:1.69) | |
 | channels between tiles | at most 12 um | | 4.03 um, free of cells |
@@ -44,13 +45,17 @@ top-route-10 stand for the same layout. Figures are in `runs/signoff.csv`, which
 | DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; every router of the top (route stage and both ECO rounds) ended with 0 markers, with no retry |
 | bench coverage | at least 90% lines and branches | 100% lines (137 of 137), 100% branches (36 of 36) | 100% lines (431 of 431), 100% branches (155 of 155) |
 | mutants | at least 85% caught | 30 of 30 | 29 of 30; the survivor, mutant 28, is not seen at the ports, and the project's own bench of the clock gate fails on its change (review row V-1) |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); also under `--release` (28 checks) | **SIGNOFF PASS** (30 checks); also under `--release` (31 checks) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); `--release` not yet ended | **SIGNOFF PASS** (30 checks); `--release` not yet ended |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0, at RTL and on the final netlists of both levels (`make check-sustained-rtl`, `check-sustained-gate`) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5; every tile output reaches res_valid in 5 cycles (checks/spine_bound.py on the final netlist, and the sustained run's watcher) |
 
-The top's static drop per rail as sign-off's ir check reports it: VDD 0.99329% (6.95 mV, at g_tile[4]), VSS 1.0881% (7.62 mV, at g_tile[8]), against 2.5% (release-4). Power at the workload's
-activity is sign-off's figure above; the hand-off folder's `power.csv` and the integration notes give it by
-corner.
+Sign-off measures power and static drop at both levels in the steady window of the sustained 1-bit run
+(576 cycles, one result per cycle): the tile with its bench's sustained run, the top with its bench's
+workload run, counting each tile at the tile's own figure. The project's own flat figures of the same
+window, on top-route-10, are 306.7, 366.3 and 481.8 mW for the macro at SS, TT and FF, and 17.65, 21.07
+and 27.72 mW for one tile (`make integration-power`, `runs/power_corners.csv`). The drops are sign-off's
+ir check: the top's VDD 1.37% (9.61 mV) and VSS 1.50% (10.51 mV), the tile's 0.31% (2.20 and 2.19 mV).
+`runs/workload_power.rst` compares them with release 1.0's.
 
 ## RTL freeze
 
@@ -62,17 +67,37 @@ specification's limits of each level:
 | tile | 76.896 x 129.600 um, from 54% utilization | 9,965.7 um2 |
 | die (top) | 645.732 x 319.140 um | 206,078.9 um2 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5345b8e (tag `release-1.0`). Its release run, release-4 (`runs/release.rst`),
-cloned that commit afresh, linked `build` to an empty folder and ran `make signoff THREADS=8` from
-13:32:45 to 17:04:26 UTC on 2026-12-26: both levels from RTL to GDS and views, `signoff run --record`
-at both levels (SIGNOFF PASS, 27 and 30 checks), `make handoff` and every own check (all passed). `signoff
-run --release` then passed on that build at both levels (28 and 31 checks), each run started by hand in
-its own `--out` folder. Every database, netlist, GDS, LEF and Liberty of both levels is the same bytes as
-the working build's; the SPEF files differ only in their date line, and one intermediate database of the
-tile (global_route.odb) differs while the routed database read from it does not. The commits after
-5345b8e change only this README, the integration notes and the run records.
+Release 1.1 is commit 173154f (tag `release-1.1`). Its release run, release-5 (`runs/release.rst`),
+cloned that commit afresh, linked `build` to an empty folder and ran `make release THREADS=8` from
+00:01:28 UTC on 2026-12-27: both levels from RTL to GDS and views, `signoff run --record` at both levels
+(SIGNOFF PASS, 27 and 30 checks, by 03:00) and `make handoff`; the own checks and `signoff run
+--release` at both levels, each in its own folder under `build/signoff_release` and started by make,
+began at 03:00:53 and had not ended when this README was written. The final databases, GDS and netlists
+of both levels and the top's views are the same bytes as the working build's. The commits after 173154f change
+only this README, the integration notes, the run records and `runs/signoff.csv`, which the release run's
+`--record` wrote with both levels' power figures at the workload.
+
+Since release 1.0 (commit 5345b8e):
+
+- The top's Liberty views come from flat timing of both levels' final netlists and parasitics
+  (flow/lutmm/flat_views.tcl), a late view (`lutmm_ss.lib` and so on, for `read_liberty -max`) and an
+  early view (`lutmm_ss_early.lib`, for `-min`) at each corner. Their clock tree paths are the flat
+  insertion from the pin, tiles included, and the early view's output arcs come from the early paths.
+  The integration notes (Timing views) say how to read them and how derates apply. `make
+  check-views-top` compares every port's figure with flat timing at the budgets' driver and load at SS,
+  TT and FF (it passes, within 0.7 ps), and `check-views-damaged` shows it failing on release 1.0's
+  views, clock tree path included (`runs/views.rst`).
+- Sign-off measures power and static drop at both levels in the steady window of the sustained 1-bit
+  run; the tile bench has a run that drives the tile as the top does in that use (`runs/workload_power.rst`).
+- flow/final.tcl reads the functional constraints again after the parasitics, so each level's final
+  report gives sign-off's slack (the top's hold reads +5.07 ps where sign-off reads +5.34 ps; it printed
+  -3.51 ps before).
+- `make release` runs `signoff run --release` at both levels after the recorded runs, each in its own
+  folder, while the own checks run.
+- The hand-off folder holds the early views, and its `power.csv` gives sign-off's figures at the workload
+  with the project's per-corner figures of the same window, each naming its run.
 
 The hand-off folder, `build/handoff/` (written by `make handoff`, listed with checksums in its
 `MANIFEST.tsv`):
@@ -81,12 +106,13 @@ The hand-off folder, `build/handoff/` (written by `make handoff`, listed with ch
 |---|---|
 | `lutmm/lutmm.gds` | the top's layout, with the sixteen tiles' layout merged in |
 | `lutmm/lutmm.lef` | the top's abstract |
-| `lutmm/lutmm_ss.lib`, `_ff.lib`, `_tt.lib` | the top's timing views at SS, FF and TT, each written in a session of its own, with cell_leakage_power |
+| `lutmm/lutmm_ss.lib`, `_ff.lib`, `_tt.lib` | the top's late timing views at SS, FF and TT (read_liberty -max), from flat timing, with cell_leakage_power |
+| `lutmm/lutmm_ss_early.lib`, `_ff_early.lib`, `_tt_early.lib` | the top's early timing views (read_liberty -min) |
 | `lutmm/lutmm.v` | the top's final netlist, with the tiles as instances |
 | `lutmm/lutmm.spef` | the top's extracted parasitics (one set of RC rules serves every corner) |
 | `lutmm/lutmm.func.sdc`, `lutmm.shift.sdc` | the constraints of the functional and the scan shift mode |
-| `lutmm_tile/` | the same nine files for the tile |
-| `power.csv` | leakage of each level at SS, FF and TT, and sign-off's power at the workload's activity at TT, by level and kind |
+| `lutmm_tile/` | the tile's GDS, LEF, SS, FF and TT Liberty (one view a corner), netlist, SPEF and constraints |
+| `power.csv` | leakage of each level at SS, FF and TT, sign-off's power at TT in the workload's steady window, and the project's figures of that window at SS, TT and FF, each with its run |
 | `readback.rpt` | the read-back of the views in sta against the netlist and SPEF at each corner |
 | `README.md`, `MANIFEST.tsv` | what the folder holds; every file with its size, checksum, run and commit |
 
@@ -97,82 +123,66 @@ The specification, interface, integration notes and review table; the RTL of bot
 of the clock gate wrapper that fails on mutant 28's change; the tile from RTL to GDS, LEF and SS, FF and
 TT Liberty, signed off with every check; the top from RTL through placement, clock tree, routing, a
 two-round ECO, fill and GDS (`make top`), signed off with every check, with flat timing and flat clock
-insertion and skew over the hierarchy met at SS, FF and TT. The clock tree stage builds the trunk with
-its final SLVT cells and its rule on the trunk's nets only, and a leaf buffer beside each edge register;
-the ECO stage estimates every net that it adds before the next repair reads it, reads the port budgets
-from extracted clock arrivals, and repeats its mends on its own extracted result; the ECO's router rips
-up the wire stubs on tile outlines that stopped it on DRT-1231 and needs no retry
-(`runs/lutmm_route.rst`). `make handoff` writes both levels' views with leakage, a manifest and a
-read-back check of the views (`check-view-readback-damaged` shows it failing); `make signoff` and the
-project's own checks (scan flush, four-state reset, flat timing, flat clock, SLVT share, spine bound,
-clock gate bench, view read-back, sustained run), each seen to fail on a damaged input; the top's
-released LEF and Liberty views in `views/`, which `[[rebuilt]]` entries in its sign-off configuration
-compare with every later build (they passed in the release run); the integration notes for a chip team
-(`doc/integration.rst`), the specification's measured size, and the margin record (`runs/margin.rst`),
-which names what limits each level and what to try next; the release run from an empty build folder;
-CI in a clean clone.
+insertion and skew over the hierarchy met at SS, FF and TT; power and static drop signed off at the
+workload at both levels; the top's early and late views checked against flat timing; `make release`
+with the release bars at both levels; the own checks (scan flush, four-state reset, flat timing, flat
+clock, SLVT share, spine bound, clock gate bench, view read-back, views against flat timing, sustained
+run), each seen to fail on a damaged input; the top's released LEF and Liberty views in `views/`, which
+`[[rebuilt]]` entries compare with every later build; CI in a clean clone.
 
 sign-off's all_levels_cells (490,276) is not the placed count: it adds the logic cells of each level's
-synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,748 for the top, the
-logic_cells figure of each level's sign-off report), where 573,642 counts the cells of the final
-netlists.
+synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,748 for the top), where
+573,642 counts the cells of the final netlists.
 
 ### Open
 
-No check fails and no pending row stands. What stays open at release 1.0:
-
+- Listed miss (`signoff/pending`): `check-views-tile` fails on the tile's views at SS, FF and TT (1,339,
+  507 and 697 figures over its limits). The tile's views are the model writer's, timed with ideal input
+  slews and holding late output arcs only: at SS its min clock tree path is 13.7 ps short, its input hold
+  constraints up to 7.0 ps optimistic at the budgets' driver, and the early clock-to-output of part_data
+  and scan_out up to 23.2 ps late. The top's sign-off reads one Liberty file a corner for the tile, so an
+  early view has no place there; views characterized at the budgets' driver would also move the top's
+  sign-off hold (its worst paths end at tile inputs, +5.3 ps). Flat timing over the hierarchy covers the
+  paths across the tile boundary. `make signoff` and `make release` fail on this check until it is mended.
 - Weaknesses:
   - The route stage still leaves wire stubs on the north tiles' spine edge, since the router's cell
     grid meets that edge (22 on top-route-8); the ECO rips them up before routing, but a stub that the
     ECO's router made and met again within one run would stop it. `global_route -grid_origin` does not
     move the grid that the detailed router reads; a floorplan change would.
-  - Setup margin at the top is +9.1 ps, limited by the command bus to pair 3 through small
-    placement buffers, and flat setup over the hierarchy +2.3 ps, set by a delay cell (hold26334,
-    HB4xp67) on wt_n_valid into tile 7's weight input: the ECO's input-setup mend judges a path at the
-    tile's pin, where the tile's view leaves it over the mend's 50 ps bar (`runs/margin.rst`, review row
-    P-5). Hold margin is +5.3 ps at the top and +2.3 ps in the tile and flat.
-  - The final stage's own report reads the constraints before the parasitics (flow/final.tcl, which
-    the tile shares), so its input paths read about 8 ps more setup and 11 ps less hold than sign-off
-    gives: on top-route-10 it prints hold -3.51 ps where the same database reads +5.07 ps with the
-    constraints read again, and sign-off +5.3 ps. The ECO reads them again after the parasitics since
-    top-route-10.
+  - Setup margin at the top is +9.1 ps, limited by the command bus to pair 3 through small placement
+    buffers, and flat setup over the hierarchy +2.3 ps, set by a delay cell (hold26334, HB4xp67) on
+    wt_n_valid into tile 7's weight input (`runs/margin.rst`, review row P-5). Hold margin is +5.3 ps at
+    the top and +2.3 ps in the tile and flat.
   - Sign-off's mutants check counts mutant 28 as a survivor (29 of 30 caught, over the 85% bar): the
-    top's draw is judged by the top bench alone, which may not reach inside the design, and no port
-    shows the early write. The project's own clock gate bench fails on its change.
-  - The top's hand-off Liberty gives its clk_core clock tree path a minimum above its maximum at SS (463.9
-    against 323.8 ps). Cause: write_timing_model picks the sinks with the least and most latency counting
-    a tile's own clock tree path from the tile's view, but writes only the latency up to the chosen
-    sink's pin, so the maximum (a tile's clk_core pin) leaves out the 234 ps inside the tile. The
-    integration notes tell the chip team to balance to the flat table; the view is not corrected. Its
-    output arcs hold only the late table, so hold at the outputs reads optimistic; time it from the
-    netlist and SPEF.
-  - The tile draws 21.1 mW at TT in the workload's steady window (runs/sustained.rst), more than the
-    15.3 mW at which sign-off measured its drop; scaled by power, its drop would be about 0.43% against
-    its 0.5% share. The ir check has not been run at that power.
+    top's draw is judged by the top bench alone, and no port shows the early write. The project's own
+    clock gate bench fails on its change.
+  - The top's views give scalar setup and hold constraints at the budgets' driver slew, and its reset
+    inputs setup and hold arcs rather than recovery and removal; the views check compares with the
+    figures of the generator's own flat session, so it proves the views as written and read back, not
+    a second measurement.
+  - The top's final report reads hold 0.27 ps below sign-off's (both corners in one session); not traced.
+  - The tile's worst static drop rose 3% for 38% more power at the workload; how the power spreads over
+    the tile was not traced.
   - The tile's head_bank register drives the whole bank multiplexer, its tightest path; the top's
     placement regions pick their flops by name; the flat clock check counts the clock gates' own clock
-    pins toward insertion but not skew (the record of top-route-9 gives their figures and the reason).
+    pins toward insertion but not skew.
 - What sign-off's checks leave out, as their notes in the release run say:
-  - drc ran its deck on a sample of windows (36 of the tile's 104, 416 of the top's 2,080); markers
-    in rules that stock blocks break too (14,531 in the tile, 330,594 in the top) are not judged.
+  - drc ran its deck on a sample of windows (36 of the tile's 104, 416 of the top's 2,080); markers in
+    rules that stock blocks break too are not judged.
   - lvs: ASAP7 has no LVS deck; the GDS's metal and vias were traced to the cells' pins and no device
     was extracted. At the top the tiles are traced to their pins, not checked inside.
   - rtl equivalence compares with scan_en = 0 only and leaves out the scan outputs; in the tile, 60 of
     17,494 compare points rest on 20,000 random cycles, not a proof.
-  - power comes from activity without cell delays, so glitch power is left out; the top counts each
-    tile at the 15.3 mW of the tile's own run. ir is static, with ideal supplies at the top's bump
-    points and at the tile's M6 pins.
+  - power comes from activity without cell delays, so glitch power is left out. ir is static, with
+    ideal supplies at the top's bump points and at the tile's M6 pins.
   - The top is timed with the tiles' Liberty views, not flat (the project's flat timing check covers
     that); one set of RC rules serves every corner; the shift mode is not searched for crossings;
-    presetn and rst_core_n are timed by set_max_delay alone; crossings checks structure only (Gray
-    coding, pulse widths and the data's stability are left to the bench); neither Liberty nor the SDC
-    limits fanout; nets with a non-default rule are held to the LEF's spacing, not to their rule's.
-- Release record:
-  - The `--release` runs were started by hand beside make, not by `make signoff`.
-  - Which record of the tile's global_route.odb differs between the working build and the release run
-    was not traced: the instances, nets and route guides read the same from both, and the routed
-    database is the same bytes.
+    presetn and rst_core_n are timed by set_max_delay alone; crossings checks structure only; neither
+    Liberty nor the SDC limits fanout; nets with a non-default rule are held to the LEF's spacing.
+- Release record: the own checks and `--release` runs of release-5 had not ended when this README was written.
 - No locked limit was found to misstate the requirements.
+
+Release 1.0 is commit 5345b8e (tag `release-1.0`), released by release-4 (`runs/release.rst`).
 
 ## Using the repository
 
@@ -188,8 +198,11 @@ time.
 | `make tile` | the tile from RTL to GDS, LEF and SS, FF and TT Liberty |
 | `make top` | the top from RTL through placement, clock tree, routing, route repair, the two-round ECO, fill and GDS, with the tile's views |
 | `make signoff` | both levels from the checkout, `signoff run --record` at each level, `make handoff`, and every own check; fails unless both levels say SIGNOFF PASS, the hand-off writes its manifest and every own check passes |
-| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, sustained run, and each on a damaged input |
-| `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, SS, FF and TT Liberty with leakage, netlist, SPEF, the SDC of each mode, sign-off's power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
+| `make release` | `make signoff`, then `signoff run --release` at both levels, each in its own folder under `build/signoff_release`, while the own checks run; fails unless all four runs say SIGNOFF PASS and every own check passes |
+| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, and each on a damaged input |
+| `make top-views` | the top's abstract and its early and late Liberty views at SS, FF and TT from flat timing of both levels |
+| `make integration-power` | the project's own power of the workload's steady window at SS, TT and FF (`runs/power_corners.csv`) |
+| `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, Liberty with leakage (the top's early and late at SS, FF and TT), netlist, SPEF, the SDC of each mode, the power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the
 integration notes (`integration.rst`) and the review table (`design_review.rst`). Run records are in
