@@ -113,7 +113,7 @@ The hand-off folder, `build/handoff/` (written by `make handoff`, listed with ch
 | `lutmm/lutmm.func.sdc`, `lutmm.shift.sdc` | the constraints of the functional and the scan shift mode |
 | `lutmm_tile/` | the tile's GDS, LEF, SS, FF and TT Liberty (one view a corner), netlist, SPEF and constraints |
 | `power.csv` | leakage of each level at SS, FF and TT, sign-off's power at TT in the workload's steady window, and the project's figures of that window at SS, TT and FF, each with its run |
-| `readback.rpt` | the read-back of the views in sta against the netlist and SPEF at each corner |
+| `readback.rpt` | the read-back of the views in sta at each corner: the tile's arcs against its netlist and SPEF, the top's views read and their pins checked (their arcs are `check-views-top`'s) |
 | `README.md`, `MANIFEST.tsv` | what the folder holds; every file with its size, checksum, run and commit |
 
 ### Closed
