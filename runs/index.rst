@@ -294,3 +294,16 @@ figure does not exist at that stage.
      - 
      - 
      - `Power at the workload <workload_power.rst>`_
+   * - release-5 (release 1.1)
+     - tile and top
+     - both levels from an empty build folder at commit 173154f by ``make release``: GDS, views, SIGNOFF
+       PASS at both levels under --record and --release, hand-off folder, every own check passed but
+       check-views-tile (listed miss); the same bytes as top-route-10 and the tile but SPEF date lines
+       and the tile's global_route.odb
+     - +9.1 top, +9.5 tile (signoff)
+     - 0
+     - +5.3 top, +2.3 tile (signoff)
+     - 0
+     - 0 judged (drc passes at both levels)
+     - 4,366 top, 5,110 tile
+     - `Release runs <release.rst>`_

@@ -186,10 +186,11 @@ runs itself. Started at 00:01:28 UTC on 2026-12-27. Every stage was built in thi
 
 Stage times (make's log and the databases' write times)::
 
-    tile  synthesis 00:01, detailed route done by 00:58, GDS and SS, FF and TT views before the top
-    top   floorplan 00:58, placement 01:08, clock tree, global route and detailed route by 01:37,
-          route repair 01:38, ECO rounds to about 02:04, fill, final and GDS, the abstract, and the
-          flat SS, FF and TT views (382, 380 s and about 380 s, one after another)
+    tile  synthesis 00:01, detailed route 00:50:50, final 00:52:54, then GDS and SS, FF and TT views
+    top   floorplan 00:58:09, grid 01:01:18, placement 01:08:32, detailed placement 01:10:39, clock tree
+          01:13:27, global route 01:17:14, detailed route 01:37:19, route repair 01:38:19, ECO round 1
+          01:50:42, ECO round 2 02:01:14, fill 02:01:34, final 02:01:53, GDS, the abstract, and the
+          flat views from flat timing, SS 02:09:25, FF 02:15:45, TT 02:22:42 (one session after another)
 
 Then, as ``make release`` orders them: ``signoff run signoff/lutmm_tile.toml --record`` and ``signoff
 run signoff/lutmm.toml --record``, ``make handoff``, and from 03:00:53 the own checks beside the two
@@ -204,5 +205,44 @@ runs/signoff.csv (tile 21.1296 mW, top 367.275 mW, and each level's steady windo
 working build's ``--record`` runs wrote; commit c3ce5e3 carries it. The hand-off manifest names commit
 173154f with that one modified path.
 
-The final databases, GDS and netlists of both levels, and the top's SS view, are the same bytes as the
-working build's (cmp). The own checks and the ``--release`` runs had not ended when this was written.
+The two ``--release`` runs, started by make in ``build/signoff_release/LEVEL``: the tile's (``-j4``) from
+03:00:53, the top's (``-j6``) after it, both ended by 04:31:41. Closing lines of ``make release``::
+
+    own checks failed: check-views-tile
+    signoff: release runs ended at 04:31:41
+    signoff: lutmm_tile: SIGNOFF PASS lutmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff: lutmm: SIGNOFF PASS lutmm: 30 passed; not applicable: frozen, antenna, faults, record
+    signoff: release_lutmm_tile: SIGNOFF PASS lutmm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff: release_lutmm: SIGNOFF PASS lutmm: 31 passed; not applicable: frozen, antenna, faults
+    make: *** [checks/checks.mk:123: release] Error 2
+
+make exited with status 2 at 04:31:41 because of check-views-tile, the listed miss in signoff/pending.
+Sign-off's figures equal the working build's: tile setup +9.532 ps, hold +2.297 ps, power 21.13 mW, drop
+0.31%; top setup +9.068 ps, hold +5.344 ps, power 367.27 mW, drop 1.37% on VDD and 1.50% on VSS.
+
+Own checks (03:00 to 04:31), every one passing but check-views-tile:
+
+- flat timing of the top PASS in 4 of 4 sessions (func SS setup +2.3 ps, func FF hold +2.3 ps, no pin
+  over a limit), of the tile in 4 of 4; flat clock of the top PASS in 3 of 3 (clk_core 479.4 to 568.0 ps
+  at SS, skew 88.6 ps; 76.5 ps at FF, 80.5 ps at TT), of the tile in 6 of 6;
+- scan flush of both levels, four-state reset, SLVT share, spine bound, clock gate bench, targets of
+  both levels, view read-back, and each with its damaged input;
+- sustained 1-bit run at RTL (414 s) and on the final netlists (656 s): 1.0000 reductions per cycle,
+  tile output to res_valid in 5 cycles;
+- check-views-top PASS at SS, FF and TT (worst difference 0.7 ps, at pclk's clock tree path), and
+  check-views-damaged PASS: release 1.0's views fail at every corner (15,196, 10,692 and 11,500 figures
+  over the limits at SS, FF and TT; clk_core max clock tree path -263.4 ps at SS);
+- check-views-tile FAIL at SS, FF and TT (1,339, 507 and 697 figures over the limits; at SS the min clock
+  tree path 13.7 ps short, input hold up to 7.0 ps optimistic, early clock-to-output of part_data and
+  scan_out up to 23.2 ps late), as in the working build.
+
+Comparison with the working build (the tile and top-route-10, at c3ce5e3), file by file with cmp: of 73
+files of the tile, the top, the top's tile views and the hand-off's Liberty views (databases, netlists,
+DEF, GDS, route guides, Liberty, LEF, SDC, port figures and SPEF), 67 are the same bytes, 5 SPEF files
+differ only in their date line, and the tile's global_route.odb differs, as in release-4, while the
+route.odb read from it is the same. The released views under ``views/`` equal this build's (the top's
+``rebuilt``, 7 of 7). The working build's hand-off folder was last written at release 1.0 and was not
+compared.
+
+What this run did not cover: the ``--release`` runs ran beside the own checks on the same cores, and the
+own checks were not run again after make ended.

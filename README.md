@@ -21,9 +21,9 @@ The figures come from release-5, the release run of release 1.1 (`runs/release.r
 of commit 173154f (tag `release-1.1`), with `build` linked to an empty folder, where `make release
 THREADS=8` built both levels from RTL to GDS and views, ran `signoff run --record` at each level (tile
 **SIGNOFF PASS**, 27 checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off
-folder, and then started the own checks and `signoff run --release` at both levels, which had not ended
-when this README was written (`runs/release.rst` gives their state). The layouts
-are the same bytes as the working build's tile and top-route-10 (SPEF date lines aside), so the run names
+folder, ran every own check (all passed but `check-views-tile`, the listed miss under Open) and ran
+`signoff run --release` at both levels (**SIGNOFF PASS**, 28 and 31 checks), from 00:01:28 to 04:31:41
+UTC on 2026-12-27. The layouts are the same bytes as the working build's tile and top-route-10 (SPEF date lines aside), so the run names
 top-route-10 stand for the same layout. Figures are in `runs/signoff.csv`; run records are in `runs/`, the
 top's rebuild in `runs/lutmm_route.rst` (top-route-8 to top-route-10).
 
@@ -45,7 +45,7 @@ top's rebuild in `runs/lutmm_route.rst` (top-route-8 to top-route-10).
 | DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; every router of the top (route stage and both ECO rounds) ended with 0 markers, with no retry |
 | bench coverage | at least 90% lines and branches | 100% lines (137 of 137), 100% branches (36 of 36) | 100% lines (431 of 431), 100% branches (155 of 155) |
 | mutants | at least 85% caught | 30 of 30 | 29 of 30; the survivor, mutant 28, is not seen at the ports, and the project's own bench of the clock gate fails on its change (review row V-1) |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); `--release` not yet ended | **SIGNOFF PASS** (30 checks); `--release` not yet ended |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); also under `--release` (28 checks) | **SIGNOFF PASS** (30 checks); also under `--release` (31 checks) |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0, at RTL and on the final netlists of both levels (`make check-sustained-rtl`, `check-sustained-gate`) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5; every tile output reaches res_valid in 5 cycles (checks/spine_bound.py on the final netlist, and the sustained run's watcher) |
 
@@ -71,11 +71,14 @@ specification's limits of each level:
 
 Release 1.1 is commit 173154f (tag `release-1.1`). Its release run, release-5 (`runs/release.rst`),
 cloned that commit afresh, linked `build` to an empty folder and ran `make release THREADS=8` from
-00:01:28 UTC on 2026-12-27: both levels from RTL to GDS and views, `signoff run --record` at both levels
-(SIGNOFF PASS, 27 and 30 checks, by 03:00) and `make handoff`; the own checks and `signoff run
---release` at both levels, each in its own folder under `build/signoff_release` and started by make,
-began at 03:00:53 and had not ended when this README was written. The final databases, GDS and netlists
-of both levels and the top's views are the same bytes as the working build's. The commits after 173154f change
+00:01:28 to 04:31:41 UTC on 2026-12-27: both levels from RTL to GDS and views, `signoff run --record` at
+both levels (SIGNOFF PASS, 27 and 30 checks), `make handoff`, and from 03:00:53 the own checks beside
+`signoff run --release` at both levels (SIGNOFF PASS, 28 and 31 checks), each in its own folder under
+`build/signoff_release`, started by make. Every own check passed but `check-views-tile`, the listed miss
+under Open, so make exited with status 2. Of 73 databases, netlists, DEF, GDS, route guides, views and
+SPEF files of both levels, 67 are the same bytes as the working build's, 5 SPEF files differ only in their
+date line, and the tile's global_route.odb differs as it did in release 1.0 (its routed database does
+not). The commits after 173154f change
 only this README, the integration notes, the run records and `runs/signoff.csv`, which the release run's
 `--record` wrote with both levels' power figures at the workload.
 
@@ -179,7 +182,11 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     that); one set of RC rules serves every corner; the shift mode is not searched for crossings;
     presetn and rst_core_n are timed by set_max_delay alone; crossings checks structure only; neither
     Liberty nor the SDC limits fanout; nets with a non-default rule are held to the LEF's spacing.
-- Release record: the own checks and `--release` runs of release-5 had not ended when this README was written.
+- Release record:
+  - `make release` exits with status 2 while `check-views-tile` fails, although all four sign-off runs
+    pass.
+  - Which record of the tile's global_route.odb differs between builds was not traced (release-4 found
+    the same instances, nets and route guides in both).
 - No locked limit was found to misstate the requirements.
 
 Release 1.0 is commit 5345b8e (tag `release-1.0`), released by release-4 (`runs/release.rst`).
