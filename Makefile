@@ -112,36 +112,24 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/hash/gds $(BUILD)/$(1)/final.odb
 	@grep '^gds:' $(BUILD)/$(1)/logs/gds.log
 endef
 
-# Timing views in a session a corner, and the abstract: level, settings
+# The abstract of a level: level, settings
+# Its timing views come from flat timing (flow/tile_views.mk).
 define view_rules
 $(BUILD)/$(1)/hash/views: FORCE
-	$$(call content_hash,flow/views.tcl flow/kit.tcl constraints/$(1).func.sdc,$(strip $(1) $(2)))
+	$$(call content_hash,flow/views.tcl flow/kit.tcl,$(strip $(1) $(2)))
 
-$(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/hash/views $(BUILD)/$(1)/final.odb
-	@echo "slow views of $(1)"
-	@env DESIGN=$(1) LEVEL_BUILD=$(BUILD)/$(1) VIEW_CORNER=slow $(2) \
-	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_slow.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/views_slow.log; exit 1; }
-
-$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/hash/views $(BUILD)/$(1)/final.odb
-	@echo "fast views of $(1)"
-	@env DESIGN=$(1) LEVEL_BUILD=$(BUILD)/$(1) VIEW_CORNER=fast $(2) \
-	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_fast.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/views_fast.log; exit 1; }
-
-$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/hash/views $(BUILD)/$(1)/final.odb $$(TYPICAL_LIBS)
-	@echo "typical views of $(1)"
-	@env DESIGN=$(1) LEVEL_BUILD=$(BUILD)/$(1) VIEW_CORNER=typical $(2) \
-	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_typical.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/views_typical.log; exit 1; }
-
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/hash/views $(BUILD)/$(1)/final.odb
+	@echo "abstract of $(1)"
+	@env DESIGN=$(1) LEVEL_BUILD=$(BUILD)/$(1) $(2) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/views_abstract.log; exit 1; }
+	@grep '^views:' $(BUILD)/$(1)/logs/views_abstract.log
 endef
 
 $(eval $(call gds_rules,lutmm_tile))
 $(eval $(call view_rules,lutmm_tile))
 
-tile-views: $(TILE)/views/lutmm_tile_ss.lib $(TILE)/views/lutmm_tile_ff.lib $(TILE)/views/lutmm_tile_tt.lib
+tile-views: $(TILE)/views/lutmm_tile.lef $(TILE)/views/lutmm_tile_ss.lib $(TILE)/views/lutmm_tile_ff.lib $(TILE)/views/lutmm_tile_tt.lib
 tile: $(TILE)/final.gds tile-views
 
 # top level, with the tile as a black box
@@ -169,5 +157,6 @@ include checks/own_sim.mk
 include checks/own_gate.mk
 include checks/own_flat.mk
 include checks/own_views.mk
+include flow/tile_views.mk
 include checks/own_demo.mk
 include flow/handoff.mk

@@ -1,6 +1,6 @@
 # Timing views against flat timing
 
-.PHONY: check-views-top check-views-tile check-views-damaged
+.PHONY: check-views-top check-views-tile check-views-damaged check-views-tile-damaged check-views-tile-model
 
 VIEW_CHECKS := $(BUILD)/checks_views
 VIEW_CORNERS ?= SS FF TT
@@ -57,6 +57,8 @@ check-views-top: $(TOP_VIEW_FILES) $(TOP_FIGURES) $(FLAT_LIBRARIES)
 	$(call view_check_corners,check-views-top,lutmm,$(VIEWS_TOP_DIR)/lutmm_%.lib,$(VIEWS_TOP_DIR)/lutmm_%_early.lib,$(TOP)/views/lutmm_ports_%.tsv)
 
 # The tile's views, which the top's sign-off reads, against the tile's flat timing
+# They come from flat timing too (flow/lutmm_tile/timing_views.tcl), but in another session, at the pins'
+# slews rather than behind the budgets' driver, and through the view's tables.
 check-views-tile: $(foreach suffix,ss ff tt,$(VIEWS_TILE_DIR)/lutmm_tile_$(suffix).lib) $(TILE_FIGURES) $(FLAT_LIBRARIES)
 	$(call view_check_corners,check-views-tile,lutmm_tile,$(VIEWS_TILE_DIR)/lutmm_tile_%.lib,,$(VIEW_CHECKS)/lutmm_tile_ports_%.tsv)
 
@@ -80,3 +82,21 @@ check-views-damaged: $(TOP_FIGURES) $(FLAT_LIBRARIES)
 .PHONY: check-views-release
 check-views-release:
 	$(call view_check_corners,check-views-release,lutmm,$(RELEASE_VIEWS)/lutmm_%.lib,,$(TOP)/views/lutmm_ports_%.tsv)
+
+# The check must fail on write_timing_model's views of the tile (flow/lutmm/tile_views.tcl, at SS and FF),
+# which the top's flow reads: they hold late clock-to-output arcs only, so their early clock-to-output is
+# late, and their clock pin was timed with an ideal edge
+check-views-tile-damaged: $(TILE_ABSTRACT)/lutmm_tile_ss.lib $(TILE_ABSTRACT)/lutmm_tile_ff.lib \
+  $(VIEW_CHECKS)/lutmm_tile_ports_ss.tsv $(VIEW_CHECKS)/lutmm_tile_ports_ff.tsv $(FLAT_LIBRARIES)
+	@mkdir -p $(VIEW_CHECKS)
+	@$(MAKE) --no-print-directory check-views-tile-model VIEW_CORNERS="SS FF" > $(VIEW_CHECKS)/tile_model.log 2>&1; status=$$?; \
+	  cat $(VIEW_CHECKS)/tile_model.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-tile-damaged: FAIL, the check passed write_timing_model's views"; exit 1; fi; \
+	  for corner in SS FF; do \
+	    grep -qE "^view check: FAIL check-views-tile-model_$$corner,.* early" $(VIEW_CHECKS)/check-views-tile-model_$$corner.log \
+	      || { echo "check-views-tile-damaged: FAIL, the check did not catch the early clock-to-output at $$corner"; exit 1; }; \
+	  done; \
+	  echo "check-views-tile-damaged: PASS, the check failed write_timing_model's views at SS FF, early clock-to-output included"
+
+check-views-tile-model:
+	$(call view_check_corners,check-views-tile-model,lutmm_tile,$(TILE_ABSTRACT)/lutmm_tile_%.lib,,$(VIEW_CHECKS)/lutmm_tile_ports_%.tsv)

@@ -36,12 +36,14 @@ set load_ff 5.0
 file mkdir $out
 
 # Agreement of the views with the netlist, in ps
-# An input's setup and hold constraints must match. An output arc of write_timing_model reads about as the
-# netlist does with the constraints' 5 fF added to the table's load, so its late delay may read up to 20 ps
-# later than the netlist's, but not earlier. Its early delay is the late table, so it is reported, not judged.
+# The tile's views (flow/lutmm_tile/timing_views.tcl) are written from flat timing of its netlist and
+# parasitics behind this driver and at this load, so at that boundary an input's setup and hold
+# constraints and an output's early and late delay must match. (The top's views are judged against flat
+# timing of both levels by check-views-top, which this read-back leaves to it.)
+set driver [setting READBACK_DRIVER BUFx4_ASAP7_75t_R]
 set input_tolerance 1.0
 set output_earlier 1.0
-set output_later 20.0
+set output_later 1.0
 
 # Clock periods of the functional constraints, by source port
 proc clock_periods {} {
@@ -57,8 +59,8 @@ proc clock_periods {} {
 
 # Apply one boundary to the view and to the netlist
 # Every clock starts at its port and is propagated, each pin has zero external delay against the clocks
-# of its arcs, and outputs carry the integration notes' load. No derates are set, because
-# write_timing_model writes the arcs without them.
+# of its arcs, the budgets' driver drives every input, clocks included, and outputs carry the integration
+# notes' load. No derates are set, because the views carry none.
 proc boundary {clock_ports port_clocks} {
     set periods [clock_periods]
     set groups {}
@@ -74,6 +76,7 @@ proc boundary {clock_ports port_clocks} {
     sta::set_analysis_type_cmd on_chip_variation
     sta::set_recovery_removal_checks_enabled 1
     set_load $::load_ff [all_outputs]
+    set_driving_cell -lib_cell $::driver -pin Y [all_inputs]
     dict for {name clocks} $port_clocks {
         set port [get_ports $name]
         foreach clock $clocks {
@@ -180,6 +183,9 @@ proc view_part {} {
     if {$library eq "NULL"} { readback_fail "$view holds no library ${level}_$suffix" }
     set cell [$library find_liberty_cell $level]
     if {$cell eq "NULL"} { readback_fail "$view holds no cell $level" }
+
+    # The kit's Liberty gives the budgets' driver of the boundary
+    read_libraries
 
     # Check the operating point against the kit's corner
     foreach file [list $view [lindex [setting READBACK_LIBS] 0]] {
@@ -361,6 +367,7 @@ proc arcs_part {} {
                 if {$later < -$output_earlier || $later > $output_later} { lappend failures [format "%s late delay %+.1f ps" $name $later] }
             } else {
                 lappend early $later
+                if {$later < -$output_earlier || $later > $output_later} { lappend failures [format "%s early delay %+.1f ps" $name $later] }
             }
         }
     }

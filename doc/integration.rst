@@ -398,13 +398,35 @@ SS:
      - -2 / +5 ps
 
 The tile's own views (lutmm_tile in the hand-off folder), which the project's sign-off of the macro
-reads for the sixteen tiles, are single views written by the timer's model writer from the tile alone.
-``make check-views-tile`` compares them with the tile's flat timing and fails at every corner: their
-output arcs hold only the late delays (up to 23 ps optimistic for hold at SS), their clock tree paths
-are up to 13.7 ps short, and their setup and hold constraints, written without the budgets' driver,
-differ by up to 7 ps. The sign-off configuration takes one Liberty file a corner for a block, so these
-views stay as they are, and the macro's hold at the tiles' outputs is shown by flat timing over the
-hierarchy instead. Time the tiles inside the macro from their netlist and SPEF, not from these views.
+reads for the sixteen tiles, come from flat timing too: flow/lutmm_tile/timing_views.tcl times the
+tile's final netlist with its extracted parasitics, one sta session a corner (``make tile-views``). The
+sign-off configuration takes one Liberty file a corner for a block, so each file holds both sides. Each
+output has a late and an early rising_edge arc; the early one carries sdf_cond "early", since the timer
+merges a second timing group with the same pins, type and conditions into the first, which left both
+arcs with the first group's tables. With the mark it keeps both, and takes the larger arrival in late
+analysis and the smaller in early analysis. Each input has setup and hold constraints. The arcs are
+tables over the clock pin's slew, the data pin's slew and the output load:
+
+* the clock pin is driven in turn by BUFx2, BUFx3, BUFx4, BUFx8, BUFx12 and BUFx24 (_R), and its index
+  is the slew that each gives into the pin's capacitance alone, as a timer that reads the view sees it.
+  Every figure is taken less that driver's delay into the pin. An ideal ramp at the pin of the same
+  slew clocked the tile's first buffer about 5 ps later than a driver did, so the clock is not
+  characterized with ramps;
+* the data pins take ramps of 2 to 128 ps, where a ramp and a driver agree within 0.2 ps;
+* the loads run from 1.44 to 92.16 fF, and the parasitics are read again for each load, since the timer
+  keeps an output net's reduced model from the first load that it timed (a later set_load moved
+  clock-to-output by up to 2 ps);
+* the clock tree paths are scalars behind the budgets' BUFx4.
+
+``make check-views-tile`` compares them with flat timing of the tile under sign-off's own parasitics,
+behind the budgets' driver and at their load. On the working build of top-route-10 every figure agrees
+within 0.7 ps at SS, TT and FF. ``make check-views-tile-damaged`` shows the check failing at SS and FF on
+the model writer's views of the same tile (build/lutmm_tile_abstract, flow/lutmm/tile_views.tcl): 1,339
+and 507 figures over the limits, among them early clock-to-output up to 23 ps late at SS.
+
+The macro's own flow, placement to ECO, still times the tiles with those model writer's views, which
+hold late clock-to-output arcs only. Its layout is that of release 1.1; only sign-off and the hand-off
+read the flat views.
 
 Power
 =====

@@ -16,9 +16,12 @@ FLAT_LIBERTY_NOTE = ("Written by flow/lutmm/flat_views.tcl from flat timing of b
                      "budgets' driver and load. flow/handoff.py added the area of the abstract's outline and "
                      "cell_leakage_power from report_power of the final database and parasitics at this corner "
                      "(flow/leakage.tcl).")
-LIBERTY_NOTE = ("Written by write_timing_model in flow/views.tcl. flow/handoff.py added cell_leakage_power from report_power "
-                "of the final database and parasitics at this corner (flow/leakage.tcl) and ordered each pin's timing "
-                "groups by related pin and timing type.")
+TILE_LIBERTY_NOTE = ("Written by flow/lutmm_tile/timing_views.tcl from flat timing of the tile's final netlist and "
+                     "parasitics, without derate: a late and an early clock-to-output arc on each output (the early one "
+                     "with sdf_cond early, so that the timer keeps both), setup and hold over the clock pin's and the "
+                     "data pin's slews. flow/handoff.py added cell_leakage_power from report_power of the final "
+                     "database and parasitics at this corner (flow/leakage.tcl) and ordered each pin's timing groups "
+                     "by related pin and timing type.")
 
 # Hand-off files: level, name in the folder, the flow's file, make target that builds it, corners, content
 # Every Liberty view is copied from the work folder, where it got its leakage.
@@ -159,7 +162,12 @@ def add_leakage(args):
             fail(f"{args.abstract} gives no SIZE of {figure['level']}")
         line = f"{indent}area : {float(size.group(1)) * float(size.group(2)):.3f};\n" + line
     text = text[:at] + line + text[at:]
-    note = FLAT_LIBERTY_NOTE if "flat_views.tcl" in text[:2000] else LIBERTY_NOTE
+    if "flow/lutmm/flat_views.tcl" in text[:2000]:
+        note = FLAT_LIBERTY_NOTE
+    elif "flow/lutmm_tile/timing_views.tcl" in text[:2000]:
+        note = TILE_LIBERTY_NOTE
+    else:
+        fail(f"{args.view} names neither generator of the views")
     text, count = re.subn(r'^(\s*comment\s*:\s*)"[^"]*"\s*;', rf'\1"{note}";', text, count=1, flags=re.MULTILINE)
     if count != 1:
         fail(f"{args.view} has no library comment")
@@ -336,13 +344,19 @@ def write_readme(args, leakage, reports):
         "",
         "## Timing views and their limits",
         "",
-        "The views come from write_timing_model on the routed database with its parasitics. Each output arc",
-        "holds one table, from the late path, and reads about as the netlist does with the constraints' 5 fF",
-        "added to the table's load. The views are therefore pessimistic for setup at the outputs and optimistic",
-        "for hold there, by the amounts that readback.rpt gives at each corner, so time hold at the outputs",
-        "from the netlist and SPEF. The hand-off orders each pin's timing groups by related pin and timing",
-        "type, because write_timing_model gives the groups of scan_en, which has arcs to both clocks, in an",
-        "order that varies from run to run.",
+        "The top's views come from flat timing of both levels' final netlists and parasitics",
+        "(flow/lutmm/flat_views.tcl), behind the budgets' driver (BUFx4_ASAP7_75t_R on every input) and at",
+        "their load (5 fF on every output): read lutmm_CORNER.lib with read_liberty -max and",
+        "lutmm_CORNER_early.lib with -min. Their setup and hold constraints are scalars at that driver, and",
+        "their clock-to-output arcs tables over the load.",
+        "",
+        "The tile's views come from flat timing of the tile's final netlist and parasitics",
+        "(flow/lutmm_tile/timing_views.tcl), one file a corner with both sides: each output has a late and an",
+        "early clock-to-output arc, the early one marked sdf_cond \"early\" so that the timer keeps both, and",
+        "each input setup and hold constraints, over the clock pin's slew, the data pin's slew and the load.",
+        "",
+        "No view carries a derate. readback.rpt compares each view with the netlist and SPEF at each corner.",
+        "The hand-off orders each pin's timing groups by related pin and timing type.",
         "",
         "## Checking the folder",
         "",
