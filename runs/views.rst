@@ -42,7 +42,7 @@ Runs
     check-views-release: TT view check: FAIL check-views-release_TT, 11500 figures over the limits (...)
     check-views-damaged: PASS, the check failed the views of release 1.0 at SS FF TT, clock tree path included
 
-``make check-views-tile``::
+``make check-views-tile`` on the model writer's views (release 1.1 candidate, commit 173154f)::
 
     check-views-tile: SS view check: FAIL check-views-tile_SS, 1339 figures over the limits (...), in early, hold, late, setup, tree_max, tree_min
     check-views-tile: FF view check: FAIL check-views-tile_FF, 507 figures over the limits (...), in early, late
@@ -72,13 +72,92 @@ Before and after
      - 634.4 ps
      - 634.7 ps
 
+Tile views from flat timing (commit 2ae1d4a)
+============================================
+
+flow/lutmm_tile/timing_views.tcl writes one view of the tile a corner from flat timing of its final
+netlist and SPEF, with a late and an early clock-to-output arc on each output (the early one marked
+sdf_cond "early"; without the mark the timer read both arcs from the first group's tables, which showed
+as early arrivals within 1.5 ps of the late ones), setup and hold over the clock pin's and the data
+pin's slews, and the output load. Three steps were needed to meet the check's limits at SS, each seen
+in a run of the check on the working build of top-route-10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Characterization
+     - check-views-tile at SS
+   * - ideal ramps at every pin, indexed by their slew
+     - setup -3.0 ps, hold +3.5 ps, early outputs +17 ps: fail
+   * - clock pin driven by buffers, index and delay from the extracted net
+     - setup +2.2, hold -1.6, late outputs -4.5, early -5.0 ps: fail
+   * - index and delay as a timer sees the view's lumped pin
+     - inputs within 0.7 ps, late outputs -3.1, early -3.5 ps: fail
+   * - and parasitics read again for each output load
+     - every figure within 0.7 ps: pass
+
+The last step: the timer keeps an output net's reduced model from the first load that it timed, so after
+set_load 1.44 a later set_load 5 gave part_data[52] a late arrival of 401.47 ps where a fresh session
+gives 403.65 ps; reading the SPEF again gives 403.65 ps.
+
+``make tile-views`` (one session a corner, 4 threads each, run side by side)::
+
+    SS timing view of lutmm_tile written in 201 s
+    FF timing view of lutmm_tile written in 198 s
+    TT timing view of lutmm_tile written in 197 s
+    views: BUFx4_ASAP7_75t_R gives 50.6 ps at the view's pin and 22.2 ps into it     (SS)
+
+``make check-views-tile``::
+
+    view check:   input cmd          setup       144 values, worst 0.7 at cmd_act_data[9] setup rise (clk_core), 0 failing
+    view check:   output part        early       302 values, worst -0.4 at part_data[105] early rise (clk_core), 0 failing
+    check-views-tile: PASS at SS FF TT          (worst 0.7 ps at SS, 0.2 ps at FF, 0.4 ps at TT)
+
+``make check-views-tile-damaged`` (the model writer's views in build/lutmm_tile_abstract, which the top's
+flow reads)::
+
+    view check:   output scan        early        26 values, worst 23.2 at scan_out[5] early rise (clk_core), 26 failing
+    check-views-tile-model: SS view check: FAIL check-views-tile-model_SS, 1339 figures over the limits (...)
+    check-views-tile-model: FF view check: FAIL check-views-tile-model_FF, 507 figures over the limits (...)
+    check-views-tile-damaged: PASS, the check failed write_timing_model's views at SS FF, early clock-to-output included
+
+``make check-view-readback``, the hand-off's read-back, now behind the budgets' driver::
+
+    readback: figure input_constraints_ps +0.622 cmd_act_data[9]     (SS)
+    readback: figure output_early_ps -0.4 -0.4                       (SS)
+    view readback: PASS lutmm_tile, 3 corners (SS FF TT), views agree with the netlist
+
+``signoff run signoff/lutmm.toml --only timing`` with the new tile views, top-route-10 unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst slack, func mode
+     - model writer's tile views
+     - flat tile views
+   * - setup, SS
+     - +9.1 ps
+     - +8.7 ps
+   * - hold, FF
+     - +5.3 ps
+     - +3.6 ps (wt_s_* inputs into tile 11)
+
+The hold figure moved by 1.7 ps, not the 7 ps that the model writer's error at the budgets' driver
+suggested: the top's own drivers give the tile pins other slews, which the new tables follow.
+
 Not done
 ========
 
-The tile's views are still the model writer's single views, and check-views-tile fails on them. It is
-one of the own checks of ``make signoff``, which fails on it, and stands in signoff/pending as a listed
-miss. The top's sign-off takes one Liberty file a corner for the tile, so an early view of the tile has
-no place there. Views characterized at the budgets' driver would also move the top's sign-off hold: its
-worst paths end at tile inputs (+5.3 ps at FF), where such views' hold constraints read up to 7 ps
-larger. The flat figures that the check compares with are those of the generator's own
-session, so the check proves the views as written and read back, not a second flat measurement.
+The top's own flow, placement to ECO, still times the tiles with the model writer's views, late arcs
+only and an ideal clock edge; only sign-off and the hand-off read the flat views. The top's layout is
+therefore that of release 1.1's first candidate, repaired against views whose hold at the tiles' outputs
+reads up to 23 ps optimistic at SS. Moving the flow to the flat views changes the top's layout and its
+released views, and needs a release run of its own.
+
+flow/lutmm/flat_views.tcl times the top's outputs at the other loads after the 5 fF point in the same
+session, so by the tile's finding its tables away from 5 fF may be off by about 2 ps. This has not been
+measured at the top. The flat figures that check-views-top compares with come from the generator's own
+session. check-views-tile's come from a session of their own, but under the same timer and parasitics, so
+neither check is a second measurement of the layout.

@@ -139,14 +139,10 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 
 ### Open
 
-- Listed miss (`signoff/pending`): `check-views-tile` fails on the tile's views at SS, FF and TT (1,339,
-  507 and 697 figures over its limits). The tile's views are the model writer's, timed with ideal input
-  slews and holding late output arcs only: at SS its min clock tree path is 13.7 ps short, its input hold
-  constraints up to 7.0 ps optimistic at the budgets' driver, and the early clock-to-output of part_data
-  and scan_out up to 23.2 ps late. The top's sign-off reads one Liberty file a corner for the tile, so an
-  early view has no place there; views characterized at the budgets' driver would also move the top's
-  sign-off hold (its worst paths end at tile inputs, +5.3 ps). Flat timing over the hierarchy covers the
-  paths across the tile boundary. `make signoff` and `make release` fail on this check until it is mended.
+- Release 1.1's second candidate, commit 2ae1d4a, gives the tile flat timing views
+  (flow/lutmm_tile/timing_views.tcl), on which `check-views-tile` passes within 0.7 ps at SS, FF and TT
+  (`runs/views.rst`); `signoff/pending` is gone. Its release run, release-6, started at 05:47:35 UTC on
+  2026-12-27 and is recorded in `runs/release.rst`; until it ends, the figures above are release-5's.
 - Weaknesses:
   - The route stage still leaves wire stubs on the north tiles' spine edge, since the router's cell
     grid meets that edge (22 on top-route-8); the ECO rips them up before routing, but a stub that the
@@ -159,10 +155,23 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
   - Sign-off's mutants check counts mutant 28 as a survivor (29 of 30 caught, over the 85% bar): the
     top's draw is judged by the top bench alone, and no port shows the early write. The project's own
     clock gate bench fails on its change.
+  - The top's own flow, placement to ECO, times the tiles with the model writer's views (late
+    clock-to-output arcs only, an ideal clock edge; `check-views-tile-damaged` shows them failing the
+    views check by up to 23.2 ps at SS), while sign-off and the hand-off read the flat views. The top was
+    not rebuilt for the new views, so its layout is release 1.1's first candidate's; with the flat views
+    sign-off reads its hold +3.6 ps at FF (wt_s_* inputs into tile 11) where it read +5.3 ps.
+  - The tile's views keep their early clock-to-output arcs apart from the late ones by sdf_cond "early",
+    which OpenSTA needs to keep both timing groups (it merges identical ones into the first); another
+    timer may read them differently. Their clock pin's index is the slew that kit buffers give into the
+    pin's capacitance alone.
   - The top's views give scalar setup and hold constraints at the budgets' driver slew, and its reset
-    inputs setup and hold arcs rather than recovery and removal; the views check compares with the
-    figures of the generator's own flat session, so it proves the views as written and read back, not
-    a second measurement.
+    inputs (the tile's too) setup and hold arcs rather than recovery and removal; the views checks compare
+    with flat figures of the same timer and parasitics (the top's from the generator's own session), so
+    they prove the views as written and read back, not a second measurement.
+  - flow/lutmm/flat_views.tcl times the top's outputs at the other loads in the session that timed them at
+    5 fF first; the timer then keeps each output net's reduced model from 5 fF, which moved the tile's
+    clock-to-output by up to 2 ps until its generator read the parasitics again for each load. The top's
+    tables away from 5 fF were not measured for this.
   - The top's final report reads hold 0.27 ps below sign-off's (both corners in one session); not traced.
   - The tile's worst static drop rose 3% for 38% more power at the workload; how the power spreads over
     the tile was not traced.
@@ -183,8 +192,6 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     presetn and rst_core_n are timed by set_max_delay alone; crossings checks structure only; neither
     Liberty nor the SDC limits fanout; nets with a non-default rule are held to the LEF's spacing.
 - Release record:
-  - `make release` exits with status 2 while `check-views-tile` fails, although all four sign-off runs
-    pass.
   - Which record of the tile's global_route.odb differs between builds was not traced (release-4 found
     the same instances, nets and route guides in both).
 - No locked limit was found to misstate the requirements.
