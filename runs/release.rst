@@ -246,3 +246,14 @@ compared.
 
 What this run did not cover: the ``--release`` runs ran beside the own checks on the same cores, and the
 own checks were not run again after make ended.
+
+release-6, commit 2ae1d4a (release 1.1, second candidate)
+=========================================================
+
+Release-5 ended with every sign-off run passing and one own check failing, check-views-tile. Commit
+2ae1d4a gives the tile views from flat timing (runs/views.rst), which that check passes, and leaves the
+layouts' flow as it was: the top's flow still reads the model writer's views of the tile.
+
+A fresh clone of commit 2ae1d4a, with ``build`` linked to an empty folder under /var/cache, run as
+``make release THREADS=8``. Started at 05:47:35 UTC on 2026-12-27. Under way; this section is completed
+when it ends.
