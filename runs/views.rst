@@ -157,7 +157,14 @@ reads up to 23 ps optimistic at SS. Moving the flow to the flat views changes th
 released views, and needs a release run of its own.
 
 flow/lutmm/flat_views.tcl times the top's outputs at the other loads after the 5 fF point in the same
-session, so by the tile's finding its tables away from 5 fF may be off by about 2 ps. This has not been
-measured at the top. The flat figures that check-views-top compares with come from the generator's own
+session. A session on top-route-10 at SS (both levels flat, 2 threads) timed the outputs at 5 fF, then
+at 11.52 fF, then read the parasitics again and timed them at 11.52 fF once more::
+
+    topload: 1784 of 1784 output arrivals differ by more than 0.1 ps; worst -3.59 ps at {prdata[0]} pclk rise max
+
+So the top's released views read every output's arrival at 11.52 fF up to 3.59 ps early, optimistic for
+the chip's setup there; check-views-top compares at 5 fF only and does not see it. The fix is the tile
+generator's, reading the parasitics again for each load; it changes the released views, so it waits for
+the next release. The flat figures that check-views-top compares with come from the generator's own
 session. check-views-tile's come from a session of their own, but under the same timer and parasitics, so
 neither check is a second measurement of the layout.

@@ -168,10 +168,12 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     inputs (the tile's too) setup and hold arcs rather than recovery and removal; the views checks compare
     with flat figures of the same timer and parasitics (the top's from the generator's own session), so
     they prove the views as written and read back, not a second measurement.
-  - flow/lutmm/flat_views.tcl times the top's outputs at the other loads in the session that timed them at
-    5 fF first; the timer then keeps each output net's reduced model from 5 fF, which moved the tile's
-    clock-to-output by up to 2 ps until its generator read the parasitics again for each load. The top's
-    tables away from 5 fF were not measured for this.
+  - The top's released views are off away from 5 fF: flow/lutmm/flat_views.tcl times the outputs at the
+    other loads in the session that timed them at 5 fF first, and the timer keeps each output net's
+    reduced model from the first load. Measured on top-route-10 at SS, every output's arrival at
+    11.52 fF read up to 3.59 ps early (prdata[0]) against a session that read the parasitics again, so
+    the late views' tables there are optimistic by that much. check-views-top compares at 5 fF only and
+    does not see it. The tile's generator reads the parasitics again for each load.
   - The top's final report reads hold 0.27 ps below sign-off's (both corners in one session); not traced.
   - The tile's worst static drop rose 3% for 38% more power at the workload; how the power spreads over
     the tile was not traced.
