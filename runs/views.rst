@@ -158,13 +158,14 @@ released views, and needs a release run of its own.
 
 flow/lutmm/flat_views.tcl times the top's outputs at the other loads after the 5 fF point in the same
 session. A session on top-route-10 at SS (both levels flat, 2 threads) timed the outputs at 5 fF, then
-at 11.52 fF, then read the parasitics again and timed them at 11.52 fF once more::
+at 11.52 fF, then read the parasitics again and timed them at 11.52 fF once more (runs/topload.tcl)::
 
     topload: 1784 of 1784 output arrivals differ by more than 0.1 ps; worst -3.59 ps at {prdata[0]} pclk rise max
 
 So the top's released views read every output's arrival at 11.52 fF up to 3.59 ps early, optimistic for
 the chip's setup there; check-views-top compares at 5 fF only and does not see it. The fix is the tile
 generator's, reading the parasitics again for each load; it changes the released views, so it waits for
-the next release. The flat figures that check-views-top compares with come from the generator's own
+the next release. Reading the top's SPEF alone again is no fix: the same session with only that read
+gave arrivals up to 37.2 ps off (scan_out[200]). The flat figures that check-views-top compares with come from the generator's own
 session. check-views-tile's come from a session of their own, but under the same timer and parasitics, so
 neither check is a second measurement of the layout.
