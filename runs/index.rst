@@ -307,3 +307,15 @@ figure does not exist at that stage.
      - 0 judged (drc passes at both levels)
      - 4,366 top, 5,110 tile
      - `Release runs <release.rst>`_
+   * - tile-views-flat (top-route-10)
+     - tile and top
+     - the tile's timing views from flat timing of its final netlist and SPEF, early and late arcs in one
+       file; check-views-tile passes within 0.7 ps; the top's sign-off timing group with them passes on
+       the unchanged top-route-10
+     - +8.7 top (signoff timing)
+     - 0
+     - +3.6 top (signoff timing, FF)
+     - 
+     - 
+     - 
+     - `Top views from flat timing <views.rst>`_
