@@ -319,3 +319,15 @@ figure does not exist at that stage.
      - 
      - 
      - `Top views from flat timing <views.rst>`_
+   * - flow-views trial (branch flow-views)
+     - top
+     - the top rebuilt from its floorplan with the flow reading the tile's flat views, and the top's views
+       timed at each load after the parasitics are read again; sign-off's timing group passes; not a
+       release
+     - +13.0 top (signoff timing)
+     - 0
+     - +4.5 top (signoff timing, FF)
+     - 0
+     - 0 markers (router)
+     - 
+     - `The top's flow with the tile's flat views <flow_views.rst>`_
