@@ -331,3 +331,16 @@ figure does not exist at that stage.
      - 0 markers (router)
      - 
      - `The top's flow with the tile's flat views <flow_views.rst>`_
+   * - release-6 (release 1.1)
+     - tile and top
+     - both levels from an empty build folder at commit 2ae1d4a by ``make release``: GDS, views (the
+       tile's from flat timing), SIGNOFF PASS at both levels under --record and --release, hand-off
+       folder, every own check passed; the same bytes as top-route-10 and the tile but SPEF date lines
+       and the tile's global_route.odb
+     - +8.7 top, +9.5 tile (signoff)
+     - 0
+     - +3.6 top, +2.3 tile (signoff)
+     - 0
+     - 0 judged (drc passes at both levels)
+     - 4,366 top, 5,110 tile
+     - `Release runs <release.rst>`_

@@ -247,13 +247,64 @@ compared.
 What this run did not cover: the ``--release`` runs ran beside the own checks on the same cores, and the
 own checks were not run again after make ended.
 
-release-6, commit 2ae1d4a (release 1.1, second candidate)
-=========================================================
+release-6, commit 2ae1d4a (release 1.1)
+=======================================
 
-Release-5 ended with every sign-off run passing and one own check failing, check-views-tile. Commit
-2ae1d4a gives the tile views from flat timing (runs/views.rst), which that check passes, and leaves the
-layouts' flow as it was: the top's flow still reads the model writer's views of the tile.
+Release-5 ended with every sign-off run passing and one own check failing, check-views-tile, so commit
+173154f stays release 1.1's first candidate. Commit 2ae1d4a gives the tile views from flat timing
+(runs/views.rst), which that check passes, and leaves the layouts' flow as it was: the top's flow still
+reads the model writer's views of the tile.
 
-A fresh clone of commit 2ae1d4a, with ``build`` linked to an empty folder under /var/cache, run as
-``make release THREADS=8``. Started at 05:47:35 UTC on 2026-12-27. Under way; this section is completed
-when it ends.
+A fresh clone of commit 2ae1d4a (``git clone``), with ``build`` linked to an empty folder under
+/var/cache, run as ``make release THREADS=8``. Started at 05:47:35 UTC on 2026-12-27. Every stage was
+built in this run. Beside it ran the flow-views trial (runs/flow_views.rst, 4 threads) and, until 06:35,
+sessions of the views record on the working build.
+
+Stage times (make's log and the databases' write times)::
+
+    tile  floorplan 05:49:25, placement 05:53:48, clock tree 05:56:21, global route 06:01:50, detailed
+          route 06:45:13, final 06:47:09, GDS, the abstract 06:48:30, and the flat timing views, SS
+          06:51:43 (190 s), FF 06:55:07 (204 s), TT 06:58:25 (198 s)
+    top   floorplan 07:00:48, placement 07:10:26, clock tree 07:15:11, global route 07:19:04, detailed
+          route 07:41:50, route repair 07:42:59, ECO round 1 07:56:11, ECO round 2 08:07:45, final
+          08:08:26, GDS, the abstract, and the flat views, SS 08:16:22, FF 08:23:28, TT 08:30:36
+
+Then, as ``make release`` orders them: ``signoff run signoff/lutmm_tile.toml --record`` (ended 08:35:43)
+and ``signoff run signoff/lutmm.toml --record`` (ended 09:05:53), ``make handoff`` (manifest at 09:12:50,
+commit 2ae1d4a with one modified path, runs/signoff.csv), and from 09:12:50 the own checks beside the two
+``--release`` runs. Closing lines of ``make release``::
+
+    check-views-tile-damaged: PASS, the check failed write_timing_model's views at SS FF, early clock-to-output included
+    own checks: all passed
+    signoff: release runs ended at 10:43:10
+    signoff: lutmm_tile: SIGNOFF PASS lutmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff: lutmm: SIGNOFF PASS lutmm: 30 passed; not applicable: frozen, antenna, faults, record
+    signoff: release_lutmm_tile: SIGNOFF PASS lutmm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff: release_lutmm: SIGNOFF PASS lutmm: 31 passed; not applicable: frozen, antenna, faults
+
+make exited with status 0 at 10:43:10. The top's ``rebuilt`` passed 7 of 7 items and ``levels`` 1 of 1.
+``--record`` rewrote runs/signoff.csv with the top's slack under the tile's flat views: setup +8.691 ps
+(was +9.068) and hold +3.562 ps (was +5.344), at FF on wt_s_* inputs into tile 11. Power (tile 21.13 mW,
+top 367.27 mW) and drop did not move. The tile's figures are unchanged (setup +9.532 ps, hold +2.297 ps).
+
+Own checks (09:12 to 10:43), every one passing:
+
+- flat timing of the top PASS in 4 of 4 sessions, of the tile in 4 of 4; flat clock of the top PASS in 3 of
+  3, of the tile in 6 of 6;
+- scan flush of both levels, four-state reset, SLVT share, spine bound, clock gate bench, targets of both
+  levels, view read-back (the tile's behind the budgets' driver), and each with its damaged input;
+- sustained 1-bit run at RTL (438 s) and on the final netlists (663 s): 1.0000 reductions per cycle, tile
+  output to res_valid in 5 cycles, and the damaged runs failing;
+- check-views-top PASS at SS, FF and TT, check-views-damaged PASS (release 1.0's views fail);
+- check-views-tile PASS at SS, FF and TT (worst 0.7 ps at SS, 0.2 ps at FF, 0.4 ps at TT), and
+  check-views-tile-damaged PASS (the model writer's views fail at SS and FF).
+
+Comparison with the working build (the tile and top-route-10, with the tile's flat views and the hand-off
+work folder rebuilt at 2ae1d4a), file by file with cmp: of 73 files of the tile, the top, the tile's views,
+the abstract's views and the hand-off's Liberty views (databases, netlists, DEF, GDS, route guides,
+Liberty, LEF, port figures and SPEF), 67 are the same bytes, 5 SPEF files differ only in their date line,
+and the tile's global_route.odb differs, as in release-4 and release-5, while the route.odb read from it
+is the same. The released views under ``views/`` equal this build's (the top's ``rebuilt``, 7 of 7).
+
+What this run did not cover: the ``--release`` runs and the trial ran beside the own checks on the same
+cores, and the own checks were not run again after make ended.

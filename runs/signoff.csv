@@ -8,11 +8,11 @@ lutmm,core_area_um2,205038
 lutmm,die_area_um2,206079
 lutmm,excepted_endpoints,272
 lutmm,exceptions,18
-lutmm,hold_slack_ns,0.005344
+lutmm,hold_slack_ns,0.003562
 lutmm,max_delays_ns,15.833
 lutmm,period_ns,0.83333
 lutmm,power_mw,367.275
-lutmm,setup_slack_ns,0.009068
+lutmm,setup_slack_ns,0.008691
 lutmm,synth_cells,17974
 lutmm,timed_endpoints,25676
 lutmm,wire_length_um,421718

@@ -17,20 +17,20 @@ scaled down by ImageMagick.
 
 ## Targets and results
 
-The figures come from release-5, the release run of release 1.1 (`runs/release.rst`): a fresh clone
-of commit 173154f (tag `release-1.1`), with `build` linked to an empty folder, where `make release
+The figures come from release-6, the release run of release 1.1 (`runs/release.rst`): a fresh clone
+of commit 2ae1d4a (tag `release-1.1`), with `build` linked to an empty folder, where `make release
 THREADS=8` built both levels from RTL to GDS and views, ran `signoff run --record` at each level (tile
-**SIGNOFF PASS**, 27 checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off
-folder, ran every own check (all passed but `check-views-tile`, the listed miss under Open) and ran
-`signoff run --release` at both levels (**SIGNOFF PASS**, 28 and 31 checks), from 00:01:28 to 04:31:41
-UTC on 2026-12-27. The layouts are the same bytes as the working build's tile and top-route-10 (SPEF date lines aside), so the run names
-top-route-10 stand for the same layout. Figures are in `runs/signoff.csv`; run records are in `runs/`, the
-top's rebuild in `runs/lutmm_route.rst` (top-route-8 to top-route-10).
+**SIGNOFF PASS**, 27 checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off folder, ran every own
+check (all passed) and ran `signoff run --release` at both levels (**SIGNOFF PASS**, 28 and 31 checks),
+from 05:47:35 to 10:43:10 UTC on 2026-12-27. The layouts are the same bytes as the working build's tile and
+top-route-10 (SPEF date lines aside), so the run names top-route-10 stand for the same layout. Figures are
+in `runs/signoff.csv`; run records are in `runs/`, the top's rebuild in `runs/lutmm_route.rst`
+(top-route-8 to top-route-10).
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
-| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +9.1 ps, met at SS, TT and FF in both modes; top-route-7 had +10.2 ps, top-route-6 +22.3 ps (`runs/margin.rst` names what limits it) |
-| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.3 ps, met in both modes at every corner |
+| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +8.7 ps, met at SS, TT and FF in both modes (+9.1 ps with the model writer's tile views, release-5; top-route-7 had +10.2 ps, top-route-6 +22.3 ps; `runs/margin.rst` names what limits it) |
+| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +3.6 ps at FF (wt_s_* inputs into tile 11), met in both modes at every corner; +5.3 ps with the model writer's tile views (release-5) |
 | clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 479.4 to 568.0 ps at SS (329.6 to 406.1 at FF, 382.8 to 463.4 at TT), met (checks/flat_clock.tcl on sign-off's exports of both levels); the top's Liberty views give the same insertion from the pin as their clock tree paths |
 | clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 88.6 ps at SS, 76.5 ps at FF, 80.5 ps at TT, met; the clock gates, clocked ahead of their registers by design, stand apart (`runs/lutmm_route.rst`) |
 | flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +9.5 ps, hold +2.3 ps | func SS setup +2.3 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met |
@@ -69,18 +69,21 @@ specification's limits of each level:
 
 ## Release 1.1
 
-Release 1.1 is commit 173154f (tag `release-1.1`). Its release run, release-5 (`runs/release.rst`),
+Release 1.1 is commit 2ae1d4a (tag `release-1.1`). Its release run, release-6 (`runs/release.rst`),
 cloned that commit afresh, linked `build` to an empty folder and ran `make release THREADS=8` from
-00:01:28 to 04:31:41 UTC on 2026-12-27: both levels from RTL to GDS and views, `signoff run --record` at
-both levels (SIGNOFF PASS, 27 and 30 checks), `make handoff`, and from 03:00:53 the own checks beside
+05:47:35 to 10:43:10 UTC on 2026-12-27: both levels from RTL to GDS and views, `signoff run --record` at
+both levels (SIGNOFF PASS, 27 and 30 checks), `make handoff`, and from 09:12:50 the own checks beside
 `signoff run --release` at both levels (SIGNOFF PASS, 28 and 31 checks), each in its own folder under
-`build/signoff_release`, started by make. Every own check passed but `check-views-tile`, the listed miss
-under Open, so make exited with status 2. Of 73 databases, netlists, DEF, GDS, route guides, views and
-SPEF files of both levels, 67 are the same bytes as the working build's, 5 SPEF files differ only in their
-date line, and the tile's global_route.odb differs as it did in release 1.0 (its routed database does
-not). The commits after 173154f change
+`build/signoff_release`, started by make. Every own check passed, and make exited with status 0. Of 73
+databases, netlists, DEF, GDS, route guides, views and SPEF files of both levels, 67 are the same bytes as
+the working build's, 5 SPEF files differ only in their date line, and the tile's global_route.odb differs
+as it did in releases 1.0 and release-5 (its routed database does not). The commits after 2ae1d4a change
 only this README, the integration notes, the run records and `runs/signoff.csv`, which the release run's
-`--record` wrote with both levels' power figures at the workload.
+`--record` wrote with the top's slack under the tile's flat views.
+
+Release 1.1's first candidate, commit 173154f (release-5), passed every sign-off run but failed one own
+check, `check-views-tile`: the tile's views were the model writer's. Commit 2ae1d4a writes them from
+flat timing; nothing else in the layouts' flow changed.
 
 Since release 1.0 (commit 5345b8e):
 
@@ -99,6 +102,13 @@ Since release 1.0 (commit 5345b8e):
   -3.51 ps before).
 - `make release` runs `signoff run --release` at both levels after the recorded runs, each in its own
   folder, while the own checks run.
+- The tile's Liberty views come from flat timing of its final netlist and parasitics
+  (flow/lutmm_tile/timing_views.tcl), one file a corner with a late and an early clock-to-output arc on
+  each output, setup and hold over the clock pin's and the data pin's slews, and clock tree paths behind
+  the budgets' driver. `make check-views-tile` passes on them within 0.7 ps at SS, FF and TT, and
+  `check-views-tile-damaged` shows it failing on the model writer's views (`runs/views.rst`). The top's
+  sign-off reads them, so its slack reads +8.7 ps setup and +3.6 ps hold where the model writer's views
+  gave +9.1 and +5.3 ps. The hand-off's read-back now times both sides behind the budgets' driver.
 - The hand-off folder holds the early views, and its `power.csv` gives sign-off's figures at the workload
   with the project's per-corner figures of the same window, each naming its run.
 
@@ -116,7 +126,7 @@ The hand-off folder, `build/handoff/` (written by `make handoff`, listed with ch
 | `lutmm/lutmm.func.sdc`, `lutmm.shift.sdc` | the constraints of the functional and the scan shift mode |
 | `lutmm_tile/` | the tile's GDS, LEF, SS, FF and TT Liberty (one view a corner), netlist, SPEF and constraints |
 | `power.csv` | leakage of each level at SS, FF and TT, sign-off's power at TT in the workload's steady window, and the project's figures of that window at SS, TT and FF, each with its run |
-| `readback.rpt` | the read-back of the views in sta at each corner: the tile's arcs against its netlist and SPEF, the top's views read and their pins checked (their arcs are `check-views-top`'s) |
+| `readback.rpt` | the read-back of the views in sta at each corner: the tile's arcs against its netlist and SPEF behind the budgets' driver, the top's views read and their pins checked (their arcs are `check-views-top`'s) |
 | `README.md`, `MANIFEST.tsv` | what the folder holds; every file with its size, checksum, run and commit |
 
 ### Closed
@@ -127,7 +137,8 @@ of the clock gate wrapper that fails on mutant 28's change; the tile from RTL to
 TT Liberty, signed off with every check; the top from RTL through placement, clock tree, routing, a
 two-round ECO, fill and GDS (`make top`), signed off with every check, with flat timing and flat clock
 insertion and skew over the hierarchy met at SS, FF and TT; power and static drop signed off at the
-workload at both levels; the top's early and late views checked against flat timing; `make release`
+workload at both levels; the top's early and late views and the tile's views checked against flat
+timing; `make release`
 with the release bars at both levels; the own checks (scan flush, four-state reset, flat timing, flat
 clock, SLVT share, spine bound, clock gate bench, view read-back, views against flat timing, sustained
 run), each seen to fail on a damaged input; the top's released LEF and Liberty views in `views/`, which
@@ -139,10 +150,6 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 
 ### Open
 
-- Release 1.1's second candidate, commit 2ae1d4a, gives the tile flat timing views
-  (flow/lutmm_tile/timing_views.tcl), on which `check-views-tile` passes within 0.7 ps at SS, FF and TT
-  (`runs/views.rst`); `signoff/pending` is gone. Its release run, release-6, started at 05:47:35 UTC on
-  2026-12-27 and is recorded in `runs/release.rst`; until it ends, the figures above are release-5's.
 - Weaknesses:
   - The route stage still leaves wire stubs on the north tiles' spine edge, since the router's cell
     grid meets that edge (22 on top-route-8); the ECO rips them up before routing, but a stub that the
@@ -159,7 +166,9 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     clock-to-output arcs only, an ideal clock edge; `check-views-tile-damaged` shows them failing the
     views check by up to 23.2 ps at SS), while sign-off and the hand-off read the flat views. The top was
     not rebuilt for the new views, so its layout is release 1.1's first candidate's; with the flat views
-    sign-off reads its hold +3.6 ps at FF (wt_s_* inputs into tile 11) where it read +5.3 ps.
+    sign-off reads its hold +3.6 ps at FF (wt_s_* inputs into tile 11) where it read +5.3 ps. A trial
+    on branch flow-views rebuilt the top with the flow reading the flat views: sign-off's timing group
+    passed with setup +13.0 ps and hold +4.5 ps (`runs/flow_views.rst`); it is not released.
   - The tile's views keep their early clock-to-output arcs apart from the late ones by sdf_cond "early",
     which OpenSTA needs to keep both timing groups (it merges identical ones into the first); another
     timer may read them differently. Their clock pin's index is the slew that kit buffers give into the
@@ -199,6 +208,7 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 - No locked limit was found to misstate the requirements.
 
 Release 1.0 is commit 5345b8e (tag `release-1.0`), released by release-4 (`runs/release.rst`).
+Release 1.1's first candidate is commit 173154f (release-5).
 
 ## Using the repository
 
@@ -211,11 +221,11 @@ time.
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, the targets check (and its failure on a damaged copy), `signoff run --early` on both levels, the four-state reset, spine bound and clock gate checks with their damaged inputs |
-| `make tile` | the tile from RTL to GDS, LEF and SS, FF and TT Liberty |
+| `make tile` | the tile from RTL to GDS, LEF and SS, FF and TT Liberty (the Liberty from flat timing, `make tile-views`) |
 | `make top` | the top from RTL through placement, clock tree, routing, route repair, the two-round ECO, fill and GDS, with the tile's views |
 | `make signoff` | both levels from the checkout, `signoff run --record` at each level, `make handoff`, and every own check; fails unless both levels say SIGNOFF PASS, the hand-off writes its manifest and every own check passes |
 | `make release` | `make signoff`, then `signoff run --release` at both levels, each in its own folder under `build/signoff_release`, while the own checks run; fails unless all four runs say SIGNOFF PASS and every own check passes |
-| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, and each on a damaged input |
+| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, and each on a damaged input (`check-views-damaged`, `check-views-tile-damaged` among them) |
 | `make top-views` | the top's abstract and its early and late Liberty views at SS, FF and TT from flat timing of both levels |
 | `make integration-power` | the project's own power of the workload's steady window at SS, TT and FF (`runs/power_corners.csv`) |
 | `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, Liberty with leakage (the top's early and late at SS, FF and TT), netlist, SPEF, the SDC of each mode, the power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
