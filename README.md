@@ -202,10 +202,10 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 - Release 1.2:
   - release-7 has not been run, so no release of these changes exists yet. Its `make release` runs the
     top's view sessions and check-views-top's 21 flat sessions three at a time, which no release has done.
-  - top-route-11 was placed and routed on tile-spares-1's views, and its views were timed over
-    tile-spares-1's netlist and parasitics. tile-spares-2 differs from it in the spare cells' supply pins
-    and in routing detail, by at most 0.09 ps in any figure of the tile's views; release-7 builds both
-    from one tile.
+  - top-route-11 was placed and routed on tile-spares-1's views, and its views, committed first, failed
+    sign-off's `rebuilt` against the same commit's rebuild on tile-spares-2 (top-route-12). `views/` now
+    holds top-route-12's views, which release-7 is to rebuild; the figures of this section are still
+    top-route-11's.
   - The spares' capacity is limited by kind: a per-lane fix of a 2:1 select takes 6 of the tile's 16 AO22,
     a status bit read over APB takes 3 flops and 8 gates over two clusters and two clocks, the top holds 6
     spare flops on pclk, the asynchronous-reset spare serves alone only as a plain flop, and the weight
