@@ -157,3 +157,62 @@ fail at 5 fF too. Its new damaged input (commit after 45b94bd, runs/views.rst) p
 Each damaged-input target of the list failed its damaged input as it must. The scan chains keep their
 limits with the spare flops outside them. The flat check counts the 48 spare flops of each tile and 39
 of the top among the registers.
+
+The top rebuilt on tile-spares-2 (top-route-12)
+-----------------------------------------------
+
+top-route-11 was built on tile-spares-1's views and its views timed over tile-spares-1's netlist and
+parasitics. A release run of commit 2562712 (started at 17:04 UTC on 2026-12-27,
+runs/release.rst) built a tile whose floorplan, placement, clock tree, routes and final database are the
+same bytes as tile-spares-2's (global_route.odb aside, as in every release), so its top was to be built
+on tile-spares-2. To learn early what that top's views would be, the working build's tile-spares-2 and
+top synthesis were copied to a second build folder and the top was rebuilt there at the same commit:
+
+- top-route-12: ``make top top-views THREADS=8`` at commit 2562712 from the floorplan, on tile-spares-2's
+  views, 17:06 to 18:04 UTC on 2026-12-27, beside the release run. make rebuilt the tile's SS and FF
+  flat views first (their files' dates were older than the netlist's after the copy); they came out the
+  same bytes as before.
+
+Its floorplan, placement, detailed placement, clock tree, global route, route and route repair databases
+are the same bytes as the release run's of the same commit, which was stopped at the ECO (18:18) once
+sign-off's ``rebuilt`` had failed the committed views against top-route-12's hand-off views
+(``signoff run signoff/lutmm.toml --only rebuilt``: the LEF equal; 2,226 to 2,396 entries a Liberty file
+outside the tolerance, the first listed act_data[63]'s input capacitance, 0.4277 committed against
+0.4231 fF built at SS). Commit 8409ba1 replaces the committed views with top-route-12's, and the release
+run started again from it.
+
+Stage reports, worst setup / hold in ps, slow and fast corner::
+
+    placement            -144.8 / -244.2     (top-route-11: -145.6 / -244.5)
+    detailed placement    -80.5 / -244.4     (-72.6 / -244.7)
+    clock tree             +2.0 / +5.1       (+3.3 / +5.1)
+    global route          +20.6 / +4.4       (+19.2 / +6.0)
+    route repair          +26.8 / -8.9       (+30.3 / -0.8)
+    final                 +26.84 / +5.31     (+29.30 / +6.06)
+
+Every router ended with 0 markers, and no tile pin had a wire end on the tile's outline at route or
+around the ECO's router::
+
+    route: 0 tile pins with a wire end on the tile's outline
+    eco_1: 75 cells new, moved or resized
+    eco_1: 696 nets ripped up
+    eco_1: 0 tile pins with a wire end on the tile's outline     (before and after its router)
+    eco_1: the router ended with 0 markers
+    eco_2: no edits, round 1's routing stands
+
+The top's views took 1,091, 1,110 and 1,091 s at SS, FF and TT, side by side.
+
+``signoff run signoff/lutmm.toml -j 4`` at commit 8409ba1 (top-route-12's views committed), with
+tile-spares-2's sign-off folder copied in, 18:19 to 19:21 beside the release run::
+
+    SIGNOFF FAIL lutmm (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+            fail setup_slack_ns: 0.02684, recorded as 0.008691 (within 0.0167)
+    figures: ... placed_cells=32277 cell_area_um2=4441.5 power_mw=371.02 ir_drop_pct=1.5139
+             setup_slack_ns=0.02684 hold_slack_ns=0.005308 clock_skew_ns=0.0363 clock_slew_ps=46.877
+
+As for top-route-11, the one failure is release-6's setup slack in runs/signoff.csv. The setup path is
+cmd_act_data[62] into g_pair[3]'s command stage at SS, hold the spine's scan path pair_data[313] to
+pair_data[311] at FF. Sign-off's skew of the top's own registers reads 36.3 ps (top-route-11: 71.7 ps,
+release-6: 51.4 ps); the top's worst clock slew, 46.9 ps at TT, and its worst pulse-width slack are at
+g_pair[1]'s command stage act_write_out[0], the register that the flat clock check found latest in
+top-route-11. Why that leaf's arrival moves between layouts was not traced.

@@ -390,3 +390,15 @@ figure does not exist at that stage.
      - 0 judged (drc passes), 0 router markers in every router run, no wire stub
      - 4,442
      - `Spares, spine rows and the top on flat views <eco_base.rst>`_
+   * - top-route-12
+     - top
+     - from the floorplan at commit 2562712 on tile-spares-2's views, the tile that a release run of the
+       same commit builds; the same bytes as that run's top through route repair; sign-off at commit
+       8409ba1 with its views committed: 30 checks passed, record failed on release-6's setup slack
+     - +26.8 (signoff)
+     - 0
+     - +5.3 (signoff)
+     - 0
+     - 0 judged (drc passes), 0 router markers in every router run, no wire stub
+     - 4,442
+     - `Spares, spine rows and the top on flat views <eco_base.rst>`_
