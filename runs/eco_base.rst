@@ -215,4 +215,24 @@ cmd_act_data[62] into g_pair[3]'s command stage at SS, hold the spine's scan pat
 pair_data[311] at FF. Sign-off's skew of the top's own registers reads 36.3 ps (top-route-11: 71.7 ps,
 release-6: 51.4 ps); the top's worst clock slew, 46.9 ps at TT, and its worst pulse-width slack are at
 g_pair[1]'s command stage act_write_out[0], the register that the flat clock check found latest in
-top-route-11. Why that leaf's arrival moves between layouts was not traced.
+top-route-11.
+
+runs/clock_leaf.tcl (OpenROAD on each build's final database and SPEF, slow corner) prints that
+register's clock path in both layouts, beside g_pair[0]'s same register and the sequencer's
+accepted_q[0], and its leaf net's driver and sinks. Clock arrival at SS in ps, with the capture edge at
+833.3::
+
+    top-route-11  ... clkbuf_4_3__f_clock_registers_2_out/Y (BUFx12, 6 loads)      1314.2
+                  clock_slew_mend_025937/Y (BUFx4, 1 load, at (163.0, 182.2))       1360.0   slew 12.1
+    top-route-12  ... clkbuf_4_14__f_clock_registers_2_out/Y (BUFx12, 8 loads)     1314.3
+                  the leaf net's wire to the register at (163.0, 182.5)             1327.4   slew 50.4
+                  (the leaf's driver at (227.7, 173.6), its 8 sinks over x 163.0 to 241.4 um)
+
+In top-route-12 the clock tree builder put this register, placed in the spine by the north tiles' edge,
+at the far end of a leaf that spans 78 µm; its slew, 50.4 ps at SS, is under the ECO's clock slew bar
+(55 ps at SS, mend_clock_slew in flow/lutmm/eco_procs.tcl), no clock net was mended, and sign-off's skew
+of the top's own registers is 36.3 ps. In top-route-11 the pin's slew on its leaf was over that bar
+(``eco: 1 clock pins on clknet_4_3__leaf_clock_registers_2_out over 55.0 ps, a BUFx4_ASAP7_75t_L ahead
+of them``), so the ECO put a BUFx4 ahead of it, whose output came 45.8 ps after the leaf driver's. The flat
+clock check found it the latest of the top's registers (561.8 ps at SS), and sign-off's skew read 71.7 ps. The mend trades slew for insertion on a
+lone far sink; a leaf of its own from the tree builder, or a larger mend buffer, were not tried.
