@@ -216,11 +216,12 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
   - `check-views-top` now needs 21 flat sessions (about 50 minutes at `-j3`, 7 GB each) and the view
     sessions 30 minutes each, side by side; at 5 fF its reference is the same bytes as the views' own
     figures.
-  - Sign-off's clock skew of the top's own registers reads 71.7 ps where release 1.1's read 51.4 ps. The
-    flat clock check puts the top's latest register at g_pair[1]'s command stage (act_write_out[0],
-    561.8 ps at SS, where release 1.1's latest was 530.7 ps), near the tiles' latest (563.8 ps), so the
-    skew over the hierarchy fell from 88.6 to 73.4 ps; why that command stage's leaf moved later was not
-    traced.
+  - The top's clock tree builder can leave a lone register at the far end of a long leaf: in top-route-12
+    g_pair[1]'s command stage act_write_out[0] sits 65 µm from its leaf's driver, at 50.4 ps of slew at
+    SS. Under the ECO's clock slew bar (55 ps at SS) nothing is done; over it, as in top-route-11, the
+    ECO's mend buffer delays that register by about 46 ps and sign-off's skew of the top's own registers
+    read 71.7 ps (36.3 ps in top-route-12). A leaf of its own for such a register was not tried
+    (`runs/eco_base.rst`, runs/clock_leaf.tcl).
 - Weaknesses:
   - In release 1.1, setup margin at the top is +9.1 ps, limited by the command bus to pair 3 through
     small placement buffers, and flat setup over the hierarchy +2.3 ps, set by a delay cell (hold26334,
@@ -238,7 +239,8 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     with flat figures of the same timer and parasitics (the top's from a fresh session at each load, the
     same bytes as the generator's own at 5 fF), so they prove the views as written and read back, not a
     second measurement.
-  - The top's final report reads hold 0.27 ps below sign-off's (both corners in one session); not traced.
+  - In release 1.1 the top's final report read hold 0.27 ps below sign-off's (both corners in one
+    session); not traced. In top-route-11 and top-route-12 the two agree within 0.01 ps.
   - The tile's worst static drop rose 3% for 38% more power at the workload; how the power spreads over
     the tile was not traced.
   - The tile's head_bank register drives the whole bank multiplexer, its tightest path; the top's
