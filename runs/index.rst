@@ -402,3 +402,17 @@ figure does not exist at that stage.
      - 0 judged (drc passes), 0 router markers in every router run, no wire stub
      - 4,442
      - `Spares, spine rows and the top on flat views <eco_base.rst>`_
+   * - release-7 (release 1.2)
+     - tile and top
+     - both levels from an empty build folder at commit 8409ba1 by ``make release``: GDS, views, spare
+       cells, SIGNOFF PASS at both levels under --record and --release, hand-off folder with the spare
+       lists, every own check passed (check-spares and check-views-top at every load among them); the
+       same bytes as tile-spares-2 and top-route-12 but SPEF date lines and the tile's global_route.odb;
+       a first start at commit 2562712 was stopped at the top's ECO
+     - +26.8 top, +13.3 tile (signoff)
+     - 0
+     - +5.3 top, +2.3 tile (signoff)
+     - 0
+     - 0 judged (drc passes at both levels)
+     - 4,442 top, 5,161 tile
+     - `Release runs <release.rst>`_

@@ -308,3 +308,104 @@ is the same. The released views under ``views/`` equal this build's (the top's `
 
 What this run did not cover: the ``--release`` runs and the trial ran beside the own checks on the same
 cores, and the own checks were not run again after make ended.
+
+release-7, commit 8409ba1 (release 1.2)
+=======================================
+
+Release 1.2 adds spare cells at both levels, the spine's 187 rows, the top's flow on the tile's flat
+views and the top's views timed at every load (runs/eco_base.rst). Its first start was a fresh clone of
+commit 2562712 at 17:04:19 UTC on 2026-12-27, with ``build`` linked to an empty folder and ``make release
+THREADS=8``. Its tile came out the same bytes as the working build's tile-spares-2 (global_route.odb
+aside), so its top was to differ from top-route-11, which had been built on tile-spares-1 and whose
+views were committed under ``views/``. A rebuild of the top on tile-spares-2 at the same commit in a
+second working folder (top-route-12, runs/eco_base.rst) gave the same floorplan, placement, clock tree,
+routes and route repair databases as that start, and sign-off's ``rebuilt`` failed the committed views
+against its hand-off views. The first start was stopped at 18:18:46, in the top's ECO, and its folder
+emptied. Commit 8409ba1 commits top-route-12's views; it changes only ``views/`` and the README.
+
+A fresh clone of commit 8409ba1 (``git clone``), with ``build`` linked to an empty folder under
+/var/cache, run as ``make release THREADS=8``. Started at 18:18:59 UTC on 2026-12-27. Every stage was
+built in this run. Beside it ran top-route-12's sign-off (18:19 to 19:21, four threads), and
+later short OpenROAD sessions of runs/clock_leaf.tcl and of the layout pictures.
+
+Stage times (the databases' write times)::
+
+    tile  synthesis 18:19:51, floorplan 18:20:01, placement 18:22:28, clock tree 18:23:49, global route
+          18:27:14, detailed route 18:53:24, route repair 18:54:16, final 18:54:46, GDS 18:55:29, the
+          flat timing views SS 18:57:39 (121 s), FF 18:59:42 (123 s), TT 19:01:44 (122 s)
+    top   synthesis 19:02:21, floorplan 19:02:52, placement 19:07:10, clock tree 19:09:26, global route
+          19:12:05, detailed route 19:25:35, route repair 19:26:22, ECO round 1 19:34:39, ECO 19:36:10
+          (round 2 made no edit), final 19:36:40, GDS 19:37:27, the abstract 19:37:35, and the flat views
+          side by side, SS 1,062 s, TT 1,058 s, FF 1,069 s, all written by 19:55:17
+
+Then, as ``make release`` orders them: ``signoff run signoff/lutmm_tile.toml --record`` (ended 19:58:42)
+and ``signoff run signoff/lutmm.toml --record`` (ended 20:19:21), ``make handoff`` (manifest at 20:24:35,
+commit 8409ba1 with one modified path, runs/signoff.csv), and from 20:24:35 the own checks beside the two
+``--release`` runs (the tile's ended 20:34:10). Closing lines of ``make release``::
+
+    check-spares-damaged: PASS, every damaged tile failed for its own reason
+    own checks: all passed
+    signoff: release runs ended at 22:04:05
+    signoff: lutmm_tile: SIGNOFF PASS lutmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff: lutmm: SIGNOFF PASS lutmm: 30 passed; not applicable: frozen, antenna, faults, record
+    signoff: release_lutmm_tile: SIGNOFF PASS lutmm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff: release_lutmm: SIGNOFF PASS lutmm: 31 passed; not applicable: frozen, antenna, faults
+
+make exited with status 0 at 22:04:05, 3 h 45 min after the start. The top's ``rebuilt`` passed 7 of 7
+items (the LEF and the six Liberty views equal the committed ones) and ``levels`` 1 of 1. ``--record``
+rewrote runs/signoff.csv: the tile's setup +13.266 ps (was +9.532), hold +2.304 ps (was +2.297), power
+21.325 mW (was 21.130), cell area 5,161.3 µm² (was 5,110.1); the top's setup +26.840 ps (was +8.691),
+hold +5.308 ps (was +3.562), power 371.02 mW (was 367.28), cell area 4,441.5 µm² (was 4,365.8). The top's
+setup path is cmd_act_data[62] into g_pair[3]'s command stage at SS; its hold path is the spine's scan
+path from pair_data[313] to pair_data[311] at FF.
+
+The top's route stage and ECO in release-7's logs::
+
+    route: the router ended with 0 markers
+    route: 0 tile pins with a wire end on the tile's outline
+    eco_1: 0 tile pins with a wire end on the tile's outline     (before and after its router)
+    eco_1: the router ended with 0 markers
+    eco_2: no edits, round 1's routing stands
+
+Sign-off's other figures: static drop 0.32% in the tile (2.26 mV, VDD), 1.39% on the top's VDD and 1.51%
+on its VSS (10.60 mV); the tile's clock power 2.90 mW; skew of the top's own registers 36.3 ps (release-6
+51.4 ps), their mean insertion 508.6 ps at SS; the top's worst clock slew 46.9 ps at TT; 34,251 cells in the tile
+(54.6% utilization) and 32,277 in the top; coverage 100% of lines and branches at both levels; mutants
+30 of 30 in the tile and 29 of 30 at the top (survivor 28, as before).
+
+Own checks (20:24 to 22:04), every one passing:
+
+- targets of both levels (tile chains 12 of 423 and one of 416, widest channel 4.03 µm, no cell in a
+  channel), scan flush of both levels (13 chains of 416 to 423 flops in 1,461 shift cycles; 216 chains of
+  161 to 460 in 1,572), four-state reset, SLVT share (12.2% in the tile, 10.1% of the top's own cells,
+  12.1% over the hierarchy of 580,293 cells), spine bound (5 stages), each with its damaged inputs;
+- flat timing of the top PASS in 4 of 4 sessions (func SS setup +5.3 ps, func FF hold +2.3 ps, no pin
+  over its slew or capacitance limit), of the tile in 4 of 4 (setup +13.3 ps, hold +2.3 ps); flat clock
+  of the top PASS in 3 of 3 (clk_core at SS: 91,897 registers, 491.5 to 567.5 ps, skew 76.0 ps; the
+  tiles' 515.1 to 567.5, the top's own 491.5 to 527.5, skew 36.1 ps; FF skew 66.7 ps, TT 69.7 ps), of
+  the tile in 6 of 6 (5,540 registers, 229.6 to 258.7 ps, skew 29.1 ps at SS);
+- sustained 1-bit run at RTL (310 s) and on the final netlists (473 s): 1.0000 reductions per cycle,
+  result latency 15 cycles, tile output to res_valid in 5 cycles, and the damaged runs failing;
+- check-views-top PASS at SS, FF and TT, 139,776 figures a corner at the tables' seven loads (worst
+  difference 0.6 ps at SS and TT, 0.7 ps at FF, each on an APB output's late arc at 1.44 fF); check-views-damaged PASS (release
+  1.0's views fail) and check-views-load-damaged PASS (the stale-load copy fails at 11.52 fF, prdata[0]
+  at SS included);
+- check-views-tile PASS at SS, FF and TT (worst 0.7 ps at SS, 0.2 ps at FF, 0.4 ps at TT),
+  check-views-tile-damaged PASS (the model writer's views fail at SS and FF);
+- view read-back of both levels PASS, and its damaged folders failing;
+- check-spares PASS at both levels: the tile 368 spares in 16 clusters, reach 33.56 µm (limit 40), the
+  top 345 in 15 clusters, reach 101.98 µm at place14079 (limit 120); check-spares-damaged PASS, every
+  damaged tile failing for its own reason.
+
+Comparison with the working build, file by file with cmp: the tile against tile-spares-2 (the working
+build's folder), the top, the tile's abstract for the top and the hand-off's Liberty views and leakage
+against top-route-12 (its second folder). Of 85 files (databases, netlists, DEF, GDS, route guides, SPEF,
+the tile's flat views and the top's views, Liberty, LEF and latency), 79 are the same bytes, 5 SPEF files
+differ only in their date line, and the tile's global_route.odb differs, as in every release since
+release-4, while the route.odb read from it is the same. The released views under ``views/`` equal this
+build's (the top's ``rebuilt``, 7 of 7).
+
+What this run did not cover: the ``--release`` runs ran beside the own checks on the same cores, and the
+own checks were not run again after make ended. make's log was kept outside the build folder and is not
+committed; the closing lines above are copied from it.
+

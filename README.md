@@ -12,37 +12,40 @@ columns every B cycles.
 
 The routed tile (weight edge at the top, spine edge at the bottom); `runs/lutmm_tile_final.png` is the
 full-size picture, `runs/lutmm_place.png` the placed top and `runs/lutmm_final.png` the signed-off top
-(top-route-10, written by `make runs/lutmm_final.png`). `runs/lutmm_tile_small.png` is a copy
+(top-route-12, written by the recipe of `make runs/lutmm_final.png`; the tile's pictures are
+tile-spares-2's, the same layouts as release-7's). `runs/lutmm_tile_small.png` is a copy
 scaled down by ImageMagick.
 
 ## Targets and results
 
-The figures come from release-6, the release run of release 1.1 (`runs/release.rst`): a fresh clone
-of commit 2ae1d4a (tag `release-1.1`), with `build` linked to an empty folder, where `make release
+The figures come from release-7, the release run of release 1.2 (`runs/release.rst`): a fresh clone
+of commit 8409ba1 (tag `release-1.2`), with `build` linked to an empty folder, where `make release
 THREADS=8` built both levels from RTL to GDS and views, ran `signoff run --record` at each level (tile
 **SIGNOFF PASS**, 27 checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off folder, ran every own
 check (all passed) and ran `signoff run --release` at both levels (**SIGNOFF PASS**, 28 and 31 checks),
-from 05:47:35 to 10:43:10 UTC on 2026-12-27. The layouts are the same bytes as the working build's tile and
-top-route-10 (SPEF date lines aside), so the run names top-route-10 stand for the same layout. Figures are
-in `runs/signoff.csv`; run records are in `runs/`, the top's rebuild in `runs/lutmm_route.rst`
-(top-route-8 to top-route-10).
+from 18:18:59 to 22:04:05 UTC on 2026-12-27. The layouts are the same bytes as the working build's
+tile-spares-2 and top-route-12 (SPEF date lines aside), so those run names stand for the same layouts.
+Figures are in `runs/signoff.csv`; run records are in `runs/`, the spares, the spine's rows and the
+top's rebuild in `runs/eco_base.rst`. Release 1.1's figures stand beside them in the Release 1.2
+section and in `runs/release.rst` (release-6).
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
-| clk_core | 1.2 GHz, 833.33 ps | setup +9.5 ps at SS | setup +8.7 ps, met at SS, TT and FF in both modes (+9.1 ps with the model writer's tile views, release-5; top-route-7 had +10.2 ps, top-route-6 +22.3 ps; `runs/margin.rst` names what limits it) |
-| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +3.6 ps at FF (wt_s_* inputs into tile 11), met in both modes at every corner; +5.3 ps with the model writer's tile views (release-5) |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 259.9 ps inside the tile | 479.4 to 568.0 ps at SS (329.6 to 406.1 at FF, 382.8 to 463.4 at TT), met (checks/flat_clock.tcl on sign-off's exports of both levels); the top's Liberty views give the same insertion from the pin as their clock tree paths |
-| clock skew, flat over the hierarchy | within 100 ps | 30.2 ps | 88.6 ps at SS, 76.5 ps at FF, 80.5 ps at TT, met; the clock gates, clocked ahead of their registers by design, stand apart (`runs/lutmm_route.rst`) |
-| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +9.5 ps, hold +2.3 ps | func SS setup +2.3 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met |
-| SLVT share | at most 28% of cells | 12.2% | 10.6% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
-| power, sign-off at TT in the sustained 1-bit run's steady window | | 21.13 mW | 367.27 mW, each tile counted at 21.13 mW |
-| static IR drop, from the bump map, at that power | 0.5% tile, 2.5% top, 3% in all | 0.31% on VDD and VSS | 1.37% on VDD, 1.50% on VSS; 1.81% in all on the worst rail (feed points in `signoff/lutmm.power.toml`) |
+| clk_core | 1.2 GHz, 833.33 ps | setup +13.3 ps at SS | setup +26.8 ps (cmd_act_data[62] into g_pair[3]'s command stage), met at SS, TT and FF in both modes (release 1.1: +8.7 ps; `runs/margin.rst` names what limited it there) |
+| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.3 ps at FF (pair_data[313] into pair_data[311]'s scan input in the spine), met in both modes at every corner |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 258.7 ps inside the tile | 491.5 to 567.5 ps at SS (340.2 to 406.9 at FF, 394.2 to 463.8 at TT), met (checks/flat_clock.tcl on sign-off's exports of both levels); the top's Liberty views give the same insertion from the pin as their clock tree paths |
+| clock skew, flat over the hierarchy | within 100 ps | 29.1 ps | 76.0 ps at SS, 66.7 ps at FF, 69.7 ps at TT, met; the top's own registers 36.1 ps at SS (sign-off: 36.3 ps); the clock gates, clocked ahead of their registers by design, stand apart (`runs/lutmm_route.rst`) |
+| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +13.3 ps, hold +2.3 ps | func SS setup +5.3 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met |
+| SLVT share | at most 28% of cells | 12.2% | 10.1% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
+| power, sign-off at TT in the sustained 1-bit run's steady window | | 21.32 mW (clock 2.90 mW) | 371.02 mW, each tile counted at 21.32 mW |
+| static IR drop, from the bump map, at that power | 0.5% tile, 2.5% top, 3% in all | 0.32% on VDD, 0.31% on VSS | 1.39% on VDD, 1.51% on VSS; 1.82% in all on the worst rail (feed points in `signoff/lutmm.power.toml`) |
 | die area | at most 9,966 um2 tile, 206,080 um2 top | 9,965.7 um2 | 206,078.9 um2 |
-| tile utilization and outline | 54%, about 1:1.7 | 54.1%, 76.9 x 129.6 um (1:1.69) | |
+| tile utilization and outline | 54%, about 1:1.7 | 54.6% with the spares (54.1% without, release 1.1), 76.9 x 129.6 um (1:1.69) | |
 | channels between tiles | at most 12 um | | 4.03 um, free of cells |
 | scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
-| cells | planned at about 450,000 in all; LANES = 6 is the smallest allowed value | 33,869 placed | 16 x 33,869 + 31,738 = 573,642 in the final netlists (the top's own cells counted by checks/slvt_share.py); the plan's estimate was low, see the specification's size section |
-| DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; every router of the top (route stage and both ECO rounds) ended with 0 markers, with no retry |
+| cells | planned at about 450,000 in all; LANES = 6 is the smallest allowed value | 34,251 placed, 368 of them spares | 16 x 34,251 + 32,277 = 580,293 in the final netlists, 345 of the top's own cells spares (counted by checks/slvt_share.py); the plan's estimate was low, see the specification's size section |
+| DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the top's route stage and ECO round 1 ended with 0 markers and no wire stub on a tile edge; round 2 made no edit |
+| spare cells | the specification's Late changes section: the planned mix, about 1% of each level's cells; each tile cell within 40 um of a full cluster, each of the top's own cells within 120 um | 368 in 16 clusters, every cell within 33.6 um of a full cluster (limit 40 um) | 345 in 15 clusters, within 102.0 um (limit 120 um) (`make check-spares`) |
 | bench coverage | at least 90% lines and branches | 100% lines (137 of 137), 100% branches (36 of 36) | 100% lines (431 of 431), 100% branches (155 of 155) |
 | mutants | at least 85% caught | 30 of 30 | 29 of 30; the survivor, mutant 28, is not seen at the ports, and the project's own bench of the clock gate fails on its change (review row V-1) |
 | sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); also under `--release` (28 checks) | **SIGNOFF PASS** (30 checks); also under `--release` (31 checks) |
@@ -52,9 +55,10 @@ in `runs/signoff.csv`; run records are in `runs/`, the top's rebuild in `runs/lu
 Sign-off measures power and static drop at both levels in the steady window of the sustained 1-bit run
 (576 cycles, one result per cycle): the tile with its bench's sustained run, the top with its bench's
 workload run, counting each tile at the tile's own figure. The project's own flat figures of the same
-window, on top-route-10, are 306.7, 366.3 and 481.8 mW for the macro at SS, TT and FF, and 17.65, 21.07
-and 27.72 mW for one tile (`make integration-power`, `runs/power_corners.csv`). The drops are sign-off's
-ir check: the top's VDD 1.37% (9.61 mV) and VSS 1.50% (10.51 mV), the tile's 0.31% (2.20 and 2.19 mV).
+window, on top-route-10 (release 1.1), are 306.7, 366.3 and 481.8 mW for the macro at SS, TT and FF,
+and 17.65, 21.07 and 27.72 mW for one tile (`make integration-power`, `runs/power_corners.csv`); they
+were not made again for release 1.2. The drops are sign-off's ir check: the top's VDD 1.39% (9.70 mV) and
+VSS 1.51% (10.60 mV), the tile's 0.32% and 0.31% (2.26 and 2.17 mV).
 `runs/workload_power.rst` compares them with release 1.0's.
 
 ## RTL freeze
@@ -67,11 +71,25 @@ specification's limits of each level:
 | tile | 76.896 x 129.600 um, from 54% utilization | 9,965.7 um2 |
 | die (top) | 645.732 x 319.140 um | 206,078.9 um2 |
 
-## Release 1.2, not yet released
+## Release 1.2
 
-Release 1.2 makes the layout ready for a metal-only fix and clears three weaknesses of release 1.1. Its
-release run, release-7, has not been run: the figures below come from the working build at commit 9aaef6d
-(tile-spares-2 and top-route-11, `runs/eco_base.rst`), and the targets table above is still release 1.1's.
+Release 1.2 is commit 8409ba1 (tag `release-1.2`). It makes the layout ready for a metal-only fix and
+clears three weaknesses of release 1.1; the RTL is unchanged (frozen at 311b496). Its release run,
+release-7 (`runs/release.rst`), cloned that commit afresh, linked `build` to an empty folder and ran
+`make release THREADS=8` from 18:18:59 to 22:04:05 UTC on 2026-12-27: both levels from RTL to GDS and
+views, `signoff run --record` at both levels (SIGNOFF PASS, 27 and 30 checks), `make handoff`, and from
+20:24:35 the own checks beside `signoff run --release` at both levels (SIGNOFF PASS, 28 and 31 checks).
+Every own check passed, the spare check among them, and make exited with status 0. Of 85 databases,
+netlists, DEF, GDS, route guides, views and SPEF files of both levels, 79 are the same bytes as the
+working build's (tile-spares-2, top-route-12), 5 SPEF files differ only in their date line, and the
+tile's global_route.odb differs as in every release since release-4 (its routed database does not).
+
+A first start of the release run, from commit 2562712 at 17:04, was stopped at the top's ECO: the top it
+was building, on tile-spares-2, was the same bytes as top-route-12 through route repair, and sign-off's
+`rebuilt` failed the views then committed (top-route-11's, timed over tile-spares-1) against
+top-route-12's. Commit 8409ba1 commits top-route-12's views and changes nothing else but the README.
+The commits after 8409ba1 change only the README, the run records (with runs/clock_leaf.tcl, the
+session behind one of them), the pictures and `runs/signoff.csv`, which release-7's `--record` wrote.
 
 - Spare cells in both levels (the specification's Late changes section): a cluster of 23 cells (inverters,
   buffers, two- and three-input NAND and NOR, AOI/OAI, XOR/XNOR, AO22 as a 2:1 select, two flops without
@@ -79,40 +97,42 @@ release run, release-7, has not been run: the figures below come from the workin
   cells, placed by flow/spares.tcl from flow/spares.json at queried anchors after global placement, inputs
   tied, outputs open, gates dont_touch, flops clocked on a tree leaf and in no chain. `make check-spares`
   reads each level's final database against the plan (and fails on release 1.1's layouts and on eleven
-  damaged copies, `runs/spares.rst`); the hand-off lists each level's spares.
+  damaged copies, `runs/spares.rst`); the hand-off lists each level's spares (`lutmm_spares.tsv`,
+  `lutmm_tile_spares.tsv`), and the integration notes' Spare cells section says what they are for.
 - The spine has 187 rows and the north band 17, so that no tile edge lies on the detailed router's 0.57 um
   cell grid. The top's route stage now leaves no wire stub on a tile edge (22 on release-6's), no ECO
   router left one, and any stub now fails route_repair or the ECO; the ECO's rip-up of stub nets is gone.
 - The top's flow times the tiles with their flat views, the ones sign-off and the hand-off read.
 - The top's views are timed with the parasitics read again at each output load, and `check-views-top`
-  compares them with a fresh flat session at each of the seven loads (`runs/views.rst`);
-  `check-views-load-damaged` shows it failing on release 1.1's views (prdata[0] at 11.52 fF at SS). The
-  new views are under `views/`.
+  compares them with a fresh flat session at each of the seven loads (`runs/views.rst`), within 0.7 ps
+  in release-7; `check-views-load-damaged` shows it failing on views timed at a stale load (prdata[0] at
+  11.52 fF at SS), and it failed release 1.1's views on release 1.1's layout there (`runs/views.rst`).
+  The new views are under `views/`.
 - The late-change plan was reviewed with concrete cases (review rows E-1 to E-14); the crossing cluster
   was moved to pclk and check-targets leaves the spare flops out as a result.
 
-| figure | release 1.1 (release-6) | working build (tile-spares-2, top-route-11) |
+| figure | release 1.1 (release-6) | release 1.2 (release-7) |
 |---|---|---|
 | tile setup / hold, sign-off | +9.5 / +2.3 ps | +13.3 / +2.3 ps |
-| top setup / hold, sign-off | +8.7 / +3.6 ps | +29.3 / +6.1 ps |
-| flat over the hierarchy, func SS setup / FF hold | +2.3 / +2.3 ps | +13.3 / +2.3 ps |
+| top setup / hold, sign-off | +8.7 / +3.6 ps | +26.8 / +5.3 ps |
+| flat over the hierarchy, func SS setup / FF hold | +2.3 / +2.3 ps | +5.3 / +2.3 ps |
 | tile clock, flat at SS | 5,492 registers, 229.6 to 259.9 ps, skew 30.2 ps | 5,540 (48 spare flops), 229.6 to 258.7 ps, skew 29.1 ps |
-| block clk_core, flat at SS | 91,090 registers, 479.4 to 568.0 ps, skew 88.6 ps | 91,897, 490.4 to 563.8 ps, skew 73.4 ps |
+| block clk_core, flat at SS | 91,090 registers, 479.4 to 568.0 ps, skew 88.6 ps | 91,897, 491.5 to 567.5 ps, skew 76.0 ps |
+| the top's own registers, sign-off's skew at SS | 51.4 ps | 36.3 ps |
 | tile cells, cell area, utilization | 33,869, 5,110.1 um2, 54.09% | 34,251 (368 spares), 5,161.3 um2, 54.62% |
-| top's own cells, cell area | 31,738, 4,365.8 um2 | 32,286 (345 spares), 4,442.1 um2 |
+| top's own cells, cell area | 31,738, 4,365.8 um2 | 32,277 (345 spares), 4,441.5 um2 |
+| cells over the hierarchy | 573,642 | 580,293 |
 | tile power at the workload (clock part) | 21.13 mW (2.78 mW) | 21.32 mW (2.90 mW) |
-| top power, tiles at their own figure | 367.27 mW | 371.00 mW |
+| top power, tiles at their own figure | 367.27 mW | 371.02 mW |
 | static drop, tile / top worst rail | 0.31% / 1.50% | 0.32% / 1.51% |
+| wire stubs on tile edges at the top's route stage | 22 | 0 |
 | die areas | 9,965.7 / 206,078.9 um2 | unchanged |
 
-The spare flops' clock costs about 0.11 mW a tile (the clock part of the tile's power, 48 flops and
-their leaf wiring) and nothing measurable in insertion or skew. Sign-off of the working build:
-tile **SIGNOFF PASS** (28 checks, `signoff run` without `--record`); top: 30 checks passed and `record`
-failed, because runs/signoff.csv still holds release-6's setup slack (+8.7 ps, now +29.3 ps); the
-release run's `--record` rewrites it. The own checks of the working build (commit 45b94bd) all passed but
-check-views-load-damaged, whose damaged input, release 1.1's views, fails on the new layout at 5 fF too;
-it now damages the build's own views at 11.52 fF and passes (`runs/views.rst`). CI passed at commit
-d657cd0 and again at 245564b in fresh clones (13.5 and 11 minutes).
+The spare flops' clock costs about 0.11 mW a tile (the clock part of the tile's power, 48 flops and their
+leaf wiring) and nothing measurable in insertion or skew. The top's setup margin came with these
+changes together (top-route-11 and top-route-12, `runs/eco_base.rst`); how much each gave was not
+separated. The flat setup over the hierarchy, +5.3 ps, is under top-route-11's +13.3 ps; its path was
+not read.
 
 ## Release 1.1
 
@@ -171,9 +191,10 @@ The hand-off folder, `build/handoff/` (written by `make handoff`, listed with ch
 | `lutmm/lutmm_ss.lib`, `_ff.lib`, `_tt.lib` | the top's late timing views at SS, FF and TT (read_liberty -max), from flat timing, with cell_leakage_power |
 | `lutmm/lutmm_ss_early.lib`, `_ff_early.lib`, `_tt_early.lib` | the top's early timing views (read_liberty -min) |
 | `lutmm/lutmm.v` | the top's final netlist, with the tiles as instances |
+| `lutmm/lutmm_spares.tsv`, `lutmm_tile/lutmm_tile_spares.tsv` | each level's spare cells: instance, cell, location and cluster (release 1.2; written only when `check-spares` passes) |
 | `lutmm/lutmm.spef` | the top's extracted parasitics (one set of RC rules serves every corner) |
 | `lutmm/lutmm.func.sdc`, `lutmm.shift.sdc` | the constraints of the functional and the scan shift mode |
-| `lutmm_tile/` | the tile's GDS, LEF, SS, FF and TT Liberty (one view a corner), netlist, SPEF and constraints |
+| `lutmm_tile/` | the tile's GDS, LEF, SS, FF and TT Liberty (one view a corner), netlist, SPEF, constraints and spare list |
 | `power.csv` | leakage of each level at SS, FF and TT, sign-off's power at TT in the workload's steady window, and the project's figures of that window at SS, TT and FF, each with its run |
 | `readback.rpt` | the read-back of the views in sta at each corner: the tile's arcs against its netlist and SPEF behind the budgets' driver, the top's views read and their pins checked (their arcs are `check-views-top`'s) |
 | `README.md`, `MANIFEST.tsv` | what the folder holds; every file with its size, checksum, run and commit |
@@ -191,7 +212,10 @@ timing; `make release`
 with the release bars at both levels; the own checks (scan flush, four-state reset, flat timing, flat
 clock, SLVT share, spine bound, clock gate bench, view read-back, views against flat timing, sustained
 run), each seen to fail on a damaged input; the top's released LEF and Liberty views in `views/`, which
-`[[rebuilt]]` entries compare with every later build; CI in a clean clone.
+`[[rebuilt]]` entries compare with every later build; CI in a clean clone. Release 1.2: spare cells
+in both levels to the specification's plan, checked by `make check-spares`; no wire stub on a tile edge
+at the top's route stage; the top's flow on the tile's flat views; the top's views checked at every
+load of their tables.
 
 sign-off's all_levels_cells (490,276) is not the placed count: it adds the logic cells of each level's
 synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,748 for the top), where
@@ -200,12 +224,6 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 ### Open
 
 - Release 1.2:
-  - release-7 has not been run, so no release of these changes exists yet. Its `make release` runs the
-    top's view sessions and check-views-top's 21 flat sessions three at a time, which no release has done.
-  - top-route-11 was placed and routed on tile-spares-1's views, and its views, committed first, failed
-    sign-off's `rebuilt` against the same commit's rebuild on tile-spares-2 (top-route-12). `views/` now
-    holds top-route-12's views, which release-7 is to rebuild; the figures of this section are still
-    top-route-11's.
   - The spares' capacity is limited by kind: a per-lane fix of a 2:1 select takes 6 of the tile's 16 AO22,
     a status bit read over APB takes 3 flops and 8 gates over two clusters and two clocks, the top holds 6
     spare flops on pclk, the asynchronous-reset spare serves alone only as a plain flop, and the weight
@@ -213,9 +231,11 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     with them yet.
   - `check-spares` traces each spare flop's clock through buffers and inverters rather than timing it,
     and fails on any spare that a fix has used; it has no list of used spares yet.
-  - `check-views-top` now needs 21 flat sessions (about 50 minutes at `-j3`, 7 GB each) and the view
-    sessions 30 minutes each, side by side; at 5 fF its reference is the same bytes as the views' own
-    figures.
+  - `check-views-top` now needs 21 flat sessions (about 4 minutes and 7 GB each, three at a time) and
+    the view sessions about 18 minutes each, side by side (release-7); at 5 fF its reference is the
+    same bytes as the views' own figures.
+  - Flat setup over the hierarchy is +5.3 ps at SS in release-7 (sign-off's top alone: +26.8 ps); which
+    path sets it was not read.
   - The top's clock tree builder can leave a lone register at the far end of a long leaf: in top-route-12
     g_pair[1]'s command stage act_write_out[0] sits 65 µm from its leaf's driver, at 50.4 ps of slew at
     SS. Under the ECO's clock slew bar (55 ps at SS) nothing is done; over it, as in top-route-11, the
@@ -223,10 +243,11 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     read 71.7 ps (36.3 ps in top-route-12). A leaf of its own for such a register was not tried
     (`runs/eco_base.rst`, runs/clock_leaf.tcl).
 - Weaknesses:
-  - In release 1.1, setup margin at the top is +9.1 ps, limited by the command bus to pair 3 through
-    small placement buffers, and flat setup over the hierarchy +2.3 ps, set by a delay cell (hold26334,
-    HB4xp67) on wt_n_valid into tile 7's weight input (`runs/margin.rst`, review row P-5). Hold margin is
-    +5.3 ps at the top and +2.3 ps in the tile and flat. The working build reads +29.3, +13.3 and +2.3 ps.
+  - In release 1.1, setup margin at the top was +9.1 ps with the model writer's tile views (+8.7 ps on
+    the flat views), limited by the command bus to pair 3 through small placement buffers, and flat setup over the hierarchy +2.3 ps, set by a delay cell (hold26334,
+    HB4xp67) on wt_n_valid into tile 7's weight input (`runs/margin.rst`, review row P-5). Release 1.2
+    reads setup +26.8 ps at the top, +13.3 ps in the tile and +5.3 ps flat, and hold +5.3 ps at the top
+    and +2.3 ps in the tile and flat: the hold margins are still the thinnest figures of the block.
   - Sign-off's mutants check counts mutant 28 as a survivor (29 of 30 caught, over the 85% bar): the
     top's draw is judged by the top bench alone, and no port shows the early write. The project's own
     clock gate bench fails on its change.
