@@ -118,7 +118,7 @@ session behind one of them), the pictures and `runs/signoff.csv`, which release-
 | flat over the hierarchy, func SS setup / FF hold | +2.3 / +2.3 ps | +5.3 / +2.3 ps |
 | tile clock, flat at SS | 5,492 registers, 229.6 to 259.9 ps, skew 30.2 ps | 5,540 (48 spare flops), 229.6 to 258.7 ps, skew 29.1 ps |
 | block clk_core, flat at SS | 91,090 registers, 479.4 to 568.0 ps, skew 88.6 ps | 91,897, 491.5 to 567.5 ps, skew 76.0 ps |
-| the top's own registers, sign-off's skew at SS | 51.4 ps | 36.3 ps |
+| the top's own registers, sign-off's clock skew | 51.4 ps | 36.3 ps |
 | tile cells, cell area, utilization | 33,869, 5,110.1 um2, 54.09% | 34,251 (368 spares), 5,161.3 um2, 54.62% |
 | top's own cells, cell area | 31,738, 4,365.8 um2 | 32,277 (345 spares), 4,441.5 um2 |
 | cells over the hierarchy | 573,642 | 580,293 |

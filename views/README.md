@@ -21,6 +21,9 @@ tile-spares-1 and failed sign-off's `rebuilt` against top-route-12's hand-off vi
 outside its tolerance, the first listed act_data[63]'s input capacitance, 0.4277 against 0.4231 fF at
 SS; `signoff run --only rebuilt` in the working build).
 
+Release 1.2's release run, release-7 (commit 8409ba1), rebuilt them: its hand-off views equal these
+(`rebuilt`, 7 of 7, `runs/release.rst`).
+
 The `[[rebuilt]]` entries of `signoff/lutmm.toml` compare them with every later build's hand-off views,
 so a sign-off run fails when a rebuild changes what the chip received. Replace them only with a new
 release, by copying the new hand-off folder's files here.
