@@ -134,6 +134,9 @@ changes together (top-route-11 and top-route-12, `runs/eco_base.rst`); how much 
 separated. The flat setup over the hierarchy, +5.3 ps, is under top-route-11's +13.3 ps; its path was
 not read.
 
+CI (`.ci/run` in a fresh clone, with an empty HOME) passed at commit 7922135, release 1.2's record,
+in 10.4 minutes.
+
 ## Release 1.1
 
 Release 1.1 is commit 2ae1d4a (tag `release-1.1`). Its release run, release-6 (`runs/release.rst`),
