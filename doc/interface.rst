@@ -304,7 +304,8 @@ ends its access phase, unless it fails. Unused bits read 0 and are ignored on a 
      - 7:0
      - LIMIT
      - 0
-     - credit limit, 0 to 255. 0 stops the issue of passes.
+     - credit limit, 0 to 255. 0 stops the issue of passes, and a vector whose first plane is ready then
+       sets STATUS.CREDIT_STALL.
    * - 0x10
      - CONTROL
      - WO
@@ -318,7 +319,7 @@ ends its access phase, unless it fails. Unused bits read 0 and are ignored on a 
      - 1
      - CLEAR_ERR
      - 0
-     - write 1 to clear STATUS.CREDIT_ERR in the core. Reads 0.
+     - write 1 to clear STATUS.CREDIT_ERR and STATUS.CREDIT_STALL in the core. Reads 0.
    * - 0x14
      - STATUS
      - RO
@@ -347,6 +348,14 @@ ends its access phase, unless it fails. Unused bits read 0 and are ignored on a 
      - IDLE
      - 0 in core reset
      - the sequencer is at a vector boundary with no result outstanding and nothing in flight
+   * -
+     -
+     -
+     - 4
+     - CREDIT_STALL
+     - 0 on core reset
+     - sticky, the credits held the engine: in some clk_core cycle the first plane of a pass waited only
+       for lack of credit (see below)
    * - 0x18
      - RESULTS
      - RO
@@ -355,12 +364,24 @@ ends its access phase, unless it fails. Unused bits read 0 and are ignored on a 
      - 0 on core reset
      - results delivered since the core reset, wrapping at 2^32
 
-BITS, PASSES and CREDITS are reset by presetn. The STATUS bits CREDIT_ERR and IDLE and the RESULTS count
-live in the core, are reset by rst_core_n only, and reach the pclk domain through synchronizers, two to
-three pclk cycles late. RESULTS counts a result two clk_core cycles after its res_valid, which no read
+BITS, PASSES and CREDITS are reset by presetn. The STATUS bits CREDIT_ERR, IDLE and CREDIT_STALL and the
+RESULTS count live in the core, are reset by rst_core_n only, and reach the pclk domain through
+synchronizers, two to three pclk cycles late. RESULTS counts a result two clk_core cycles after its res_valid, which no read
 can see. RESULTS crosses in Gray code, so a read during counting returns a recent count,
 but a read in the first pclk cycles after a core reset may return a mixed value, because the reset
 changes several bits at once.
+
+CREDIT_STALL tells software whether the accumulation buffer's credits ever throttled the engine. It is set
+in each clk_core cycle in which the sequencer holds the first plane of a pass only for lack of credit:
+both weight rows have a beat, the vector's activation bank is full, no configuration load takes the
+cycle, and the count of results issued and not credited has reached the credit limit with no credit
+arriving in that cycle. A cycle that waits for a beat, for the bank or for a load does not set it, and
+nor do the later planes of a pass, which never wait for a credit. With a credit limit of 0, which a core
+reset gives, no pass issues, and the first cycle in which a vector's first plane is ready sets the bit.
+It stays 1 until a successful CLEAR_ERR reaches the core (the same clear as for CREDIT_ERR) or a core
+reset. A stall that goes on past the clear sets it again in the next cycle. It reads 0 in core reset.
+CREDIT_STALL has a two-flop synchronizer of its own into the pclk domain, so a read sees a change two to
+three pclk cycles late, as for CREDIT_ERR. An APB reset leaves it unchanged.
 
 Failing accesses
 ----------------
@@ -423,10 +444,22 @@ says that the order is free, the block gives the same result in either order.
        started never wait for a credit.
    * - Credit and the issue of a first plane in one cycle
      - Both count, and the count is unchanged.
+   * - Credit in a cycle in which the first plane waits with the count at the limit
+     - The credit opens the issue in the same cycle, so the plane issues and that cycle does not set
+       CREDIT_STALL. A cycle before it in which the plane waited has set the bit.
    * - Credit while no result is outstanding
      - The credit is dropped, the count stays 0 and CREDIT_ERR is set.
    * - Excess credit and the core's clear in one cycle
      - CREDIT_ERR stays 1 and CLEAR_PENDING still falls. Read STATUS again after CLEAR_PENDING is 0.
+   * - Credit stall and the core's clear in one cycle
+     - CREDIT_STALL stays 1 and CLEAR_PENDING still falls, as for CREDIT_ERR. Read STATUS again after
+       CLEAR_PENDING is 0. If the stall has ended by then, a later CLEAR_ERR clears the bit.
+   * - Credit stall while LOAD is pending
+     - The load waits for the sequencer to be idle, which needs every credit returned, so a stall with
+       results outstanding goes on setting CREDIT_STALL and the load waits with it. With a credit limit
+       of 0 nothing is outstanding and the sequencer is idle at the vector boundary, so the load takes
+       the first cycle in which it reaches the core. That cycle does not set CREDIT_STALL; cycles of the
+       stall before it have set it, and the new limit applies from the next cycle.
    * - Bank switch, the last plane of vector v and the first plane of v + 1 in consecutive cycles
      - Both issue. Each pass uses the scale, zero point and activation sum of its own bank, taken at its
        first plane. The old bank is free from the edge of its last issue and takes the first beat of
@@ -448,8 +481,8 @@ says that the order is free, the block gives the same result in either order.
      - No further result is delivered. A result already on res_valid before the first edge was delivered,
        and the reset receiver must not return its credit.
    * - rst_core_n during an APB access
-     - The access completes normally. CREDIT_ERR reads 0, IDLE reads 0 and RESULTS returns to 0 as the
-       synchronizers follow.
+     - The access completes normally. CREDIT_ERR, CREDIT_STALL and IDLE read 0 and RESULTS returns to 0 as
+       the synchronizers follow.
    * - presetn falls during an APB access
      - An access completing at the first pclk edge after the fall takes effect and is then undone by the
        reset, except that a LOAD written then may reach the core as for a pending LOAD below. An access
@@ -457,6 +490,13 @@ says that the order is free, the block gives the same result in either order.
        ends, on the reset registers.
    * - presetn during traffic
      - Traffic, results, credits and the core copies are untouched.
+   * - presetn while the first plane waits for credit
+     - CREDIT_STALL is core state and is untouched. The first read after the APB reset returns it as 1,
+       since its synchronizer runs on pclk through the reset.
+   * - rst_core_n while the first plane waits for credit
+     - CREDIT_STALL is cleared at the first clk_core edge after the fall and reads 0 from two to three pclk
+       cycles later, during the reset and after it. After the reset the credit limit is 0, so the bit is
+       set again once a vector's first plane is ready, until a LOAD gives a limit above 0.
    * - presetn while LOAD is pending
      - The request is withdrawn. The core copies hold either the values before the LOAD or the values of
        the LOAD, never a mix or a reset value. LOAD_PENDING reads 0 after the reset, and you can write LOAD

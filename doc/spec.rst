@@ -483,6 +483,17 @@ plane) minus credits received. A first plane issues only while the count is belo
 CREDITS. A credit that arrives while the count is 0 is dropped and sets the sticky CREDIT_ERR. A credit
 and a first-plane issue in the same cycle both count.
 
+The sticky status bit CREDIT_STALL (STATUS bit 4) records that the credits held the engine. It is set in
+each clk_core cycle in which the sequencer holds the first plane of a pass only for lack of credit: both
+rows have a beat, the bank being read is full, no load takes the cycle, and the count has reached the
+limit with no credit taken in the cycle (a credit taken in the cycle opens the issue). A cycle that waits
+for a beat, for the bank or for a load does not set it, and the later planes of a pass never wait for a
+credit. With a limit of 0 no pass issues, and the first cycle in which a vector's first plane is ready
+sets the bit. The core's clear (a successful CLEAR_ERR, as for CREDIT_ERR) and the core reset clear it; a
+stall in the cycle of the clear still sets it, as an excess credit does for CREDIT_ERR, and a stall that
+outlasts the clear sets it again. It reads 0 in core reset. The bit was added after the RTL freeze by a
+change request and is built in metal alone from spare cells (Late changes).
+
 Let D be the number of cycles from the edge at which the buffer first samples res_valid of a result to
 the edge at which it presents that result's credit, 0 for a buffer that raises res_credit in the same
 cycle as res_valid. An issue at edge i reaches the port register at i + 13, its credit is landed at i +
@@ -526,7 +537,8 @@ The crossing follows these rules:
   raised when the core leaves reset completes after it, with the LOAD's values.
 
 CLEAR_ERR uses a second four-phase request of the same form, and the core clears CREDIT_ERR when it sees
-the request. CREDIT_ERR and IDLE pass two-flop synchronizers into the pclk domain. RESULTS counts the
+the request, and clears CREDIT_STALL with it. CREDIT_ERR and IDLE pass two-flop synchronizers into the
+pclk domain, and CREDIT_STALL passes a two-flop synchronizer of its own. RESULTS counts the
 res_valid cycles in the core in binary, is converted to Gray code in a register, synchronized bit by bit
 and converted back. Two registers carry each result event from the east end of the spine to the counter
 at the west end, so RESULTS counts a result two cycles after its res_valid, which no APB read can see.
@@ -581,7 +593,7 @@ Core reset alone
 
 rst_core_n clears all core state, the tiles included. The tiles get the reset through the command bus
 copy and their landing register, two cycles after the top's logic. It clears the bank states, the plane
-and pass counters, the row counts, the FIFOs, the outstanding count, CREDIT_ERR, the RESULTS count, the
+and pass counters, the row counts, the FIFOs, the outstanding count, CREDIT_ERR, CREDIT_STALL, the RESULTS count, the
 load and clear acknowledges, and the core copies (B = 1, P = 1, CREDITS = 0). The APB registers and the
 holding flops are untouched. The readies rise at clk_core edge |core_release| after rst_core_n rises,
 when the tiles have left reset, and the first transfer can complete one edge later.
@@ -848,6 +860,96 @@ a synchronizer of its own (two DFFHQNx1) and a read-data term (a NAND3, a NAND2 
 the APB and crossing clusters, both clocked on pclk. That is 3 flops and 8 gates over two clusters and two
 clocks. A per-lane fix in a tile needs one copy for each of the 6 lanes, for example 6 AO22 selects from
 at least six clusters.
+
+Change request STATUS.CREDIT_STALL
+----------------------------------
+
+The first late change is STATUS bit 4, CREDIT_STALL (Credits), asked for after the RTL freeze and made on
+the layout of release 1.2 in metal alone, as release 1.3. The RTL carries the bit as
+``lutmm_sequencer.credit_stall_q``, a synchronizer ``lutmm_config_crossing.u_stall_sync`` and read-data
+bit 4 of STATUS. The fix builds the same logic from spares of three top clusters, with every register
+storing the value that its RTL register holds, as the synthesized registers do. The base netlist gives
+the terms by their nets:
+
+* the issue of the sequencer is NOR2(b, o) in the base netlist, where o is 1 when the rows lack a beat,
+  the bank is not full or a load takes the cycle, and b is 1 when the first plane waits for credit. When
+  o is 0 the issue is ~b, so the stall is b & ~o;
+* the true core_reset is a net of the inverter tree that feeds the registers' synchronous resets;
+* the clear request is clear_request_seen & ~clear_ack_q. The clear acknowledge's D net gives
+  clear_request_seen & ~core_reset, and its register's QN gives ~clear_ack_q;
+* the APB side has the read enable of prdata (access_next & ~pwrite), the STATUS select (paddr == 0x14),
+  and the present D net of the prdata[4] register, which is 0 whenever STATUS is selected.
+
+.. list-table:: Patch map
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Cluster
+     - Kind
+     - Clock
+     - Function
+   * - sequencer
+     - flop
+     - clk_core
+     - credit_stall_q: D from the NOR2 below, QN = ~credit_stall_q
+   * - sequencer
+     - inverter
+     -
+     - credit_stall_q = ~QN, to the AOI22 and the synchronizer
+   * - sequencer
+     - inverter
+     -
+     - ~o
+   * - sequencer
+     - nand2
+     -
+     - ~clear_request under ~core_reset: NAND2(clear_request_seen & ~core_reset, ~clear_ack_q)
+   * - sequencer
+     - aoi22
+     -
+     - ~((credit_stall_q & ~clear_request) | (b & ~o))
+   * - sequencer
+     - nor2
+     -
+     - next state: NOR2(core_reset, the AOI22), so a stall in the cycle of the clear sets the bit
+   * - crossing
+     - flop
+     - pclk
+     - first stage, D = credit_stall_q
+   * - crossing
+     - inverter
+     -
+     - QN of the first stage to the second stage's D, as in the other synchronizers
+   * - crossing
+     - flop
+     - pclk
+     - second stage, QN = ~credit_stall_status
+   * - apb
+     - inverter
+     -
+     - credit_stall_status = ~QN of the second stage
+   * - apb
+     - nand3
+     -
+     - NAND3(read enable, STATUS select, credit_stall_status)
+   * - apb
+     - inverter
+     -
+     - ~(present D of prdata[4])
+   * - apb
+     - nand2
+     -
+     - new D of prdata[4]: the old D or the STATUS term
+
+That is 3 flops and 10 gates, against the estimate of 3 flops and 8 gates above: the sticky bit's set
+and clear take five gates rather than four, since the set is a term of two nets (b & ~o) and the clear
+wins against no set, and the synchronizer keeps the inverter between its stages that every
+synchronizer of the design has. Each spare is the nearest free spare of its kind in its cluster to the
+nets that it joins. The fix changes no cell, place or clock net: it moves the spares' inputs from their
+tie cells to the nets above, connects their outputs, and moves the D pin of prdata[4] from its old net
+to the new NAND2. Only the nets that change are routed again. The set path runs on clk_core from the
+sequencer's credit compare through b, the AOI22 and the NOR2 into the spare flop; the read path runs on
+pclk from the second stage through the read term into prdata[4]. The hand-off's spare lists mark the spares that the fix used.
 
 Spare cluster
 -------------

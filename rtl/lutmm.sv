@@ -105,6 +105,7 @@ module lutmm
   logic                                    clear_request;
   logic                                    idle;
   logic                                    credit_error;
+  logic                                    credit_stall;
 
   logic [BITS_W-1:0]                       bits;
   logic [PASSES_W-1:0]                     passes;
@@ -114,6 +115,7 @@ module lutmm
   logic                                    load_pending;
   logic                                    clear_pending;
   logic                                    credit_error_status;
+  logic                                    credit_stall_status;
   logic                                    idle_status;
   logic [31:0]                             results;
 
@@ -154,6 +156,7 @@ module lutmm
     .clear_request  (clear_request),
     .idle_q         (idle),
     .credit_error_q (credit_error),
+    .credit_stall_q (credit_stall),
     .cmd_issue      (cmd_issue),
     .cmd_bank       (cmd_bank),
     .cmd_first      (cmd_first),
@@ -285,6 +288,7 @@ module lutmm
     .load_pending  (load_pending),
     .clear_pending (clear_pending),
     .credit_error  (credit_error_status),
+    .credit_stall  (credit_stall_status),
     .idle          (idle_status),
     .results       (results)
   );
@@ -301,6 +305,7 @@ module lutmm
     .load_pending        (load_pending),
     .clear_pending       (clear_pending),
     .credit_error_status (credit_error_status),
+    .credit_stall_status (credit_stall_status),
     .idle_status         (idle_status),
     .results             (results),
     .clk_core            (clk_core),
@@ -312,6 +317,7 @@ module lutmm
     .config_load         (config_load),
     .clear_request       (clear_request),
     .credit_error        (credit_error),
+    .credit_stall        (credit_stall),
     .idle                (idle),
     .res_valid           (res_valid)
   );

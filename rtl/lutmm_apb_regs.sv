@@ -30,6 +30,7 @@ module lutmm_apb_regs
   input  logic                 load_pending,
   input  logic                 clear_pending,
   input  logic                 credit_error,
+  input  logic                 credit_stall,
   input  logic                 idle,
   input  logic [31:0]          results
 );
@@ -112,7 +113,7 @@ module lutmm_apb_regs
       read_data[CREDITS_W-1:0] = credits_q;
     end
     if (select_status) begin
-      read_data[3:0] = {idle, credit_error, clear_pending, load_pending};
+      read_data[4:0] = {credit_stall, idle, credit_error, clear_pending, load_pending};
     end
     if (select_results) begin
       read_data = results;

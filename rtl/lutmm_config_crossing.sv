@@ -14,6 +14,7 @@ module lutmm_config_crossing
   output logic                 load_pending,
   output logic                 clear_pending,
   output logic                 credit_error_status,
+  output logic                 credit_stall_status,
   output logic                 idle_status,
   output logic [31:0]          results,
 
@@ -27,6 +28,7 @@ module lutmm_config_crossing
   input  logic                 config_load,
   output logic                 clear_request,
   input  logic                 credit_error,
+  input  logic                 credit_stall,
   input  logic                 idle,
   input  logic                 res_valid
 );
@@ -135,6 +137,17 @@ module lutmm_config_crossing
     .clk      (pclk),
     .data_in  ({idle, credit_error}),
     .data_out ({idle_status, credit_error_status})
+  );
+
+  // Synchronize the credit stall flag
+  // A synchronizer of its own: the change request STATUS.CREDIT_STALL came after the RTL freeze, and the
+  // metal-only fix builds it from the crossing cluster's spare flops.
+  lutmm_sync #(
+    .WIDTH (1)
+  ) u_stall_sync (
+    .clk      (pclk),
+    .data_in  (credit_stall),
+    .data_out (credit_stall_status)
   );
 
   // Carry each result west

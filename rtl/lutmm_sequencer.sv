@@ -33,6 +33,7 @@ module lutmm_sequencer
   // status
   output logic                 idle_q,
   output logic                 credit_error_q,
+  output logic                 credit_stall_q,
 
   // issue field of the command bus
   output logic                 cmd_issue,
@@ -87,6 +88,7 @@ module lutmm_sequencer
   logic                    vector_end;
   logic                    credit_taken;
   logic                    credit_excess;
+  logic                    credit_stall;
 
   // Hold the ports after reset
   // tile_reset_q follows the tiles' landed reset one cycle early, so the readies rise at the edge where the
@@ -236,6 +238,24 @@ module lutmm_sequencer
       credit_error_q <= 1'b1;
     end else if (clear_request) begin
       credit_error_q <= 1'b0;
+    end
+  end
+
+  // Flag a stall for credit
+  // Change request STATUS.CREDIT_STALL, made after the RTL freeze and built from spare cells in metal
+  // alone (specification, Late changes). The bit is set in each cycle in which the first plane of a pass
+  // waits only for lack of credit: the rows have their beats, the bank is full, no load takes the cycle
+  // and the outstanding count has reached the limit with no credit taken in the cycle. As for CREDIT_ERR,
+  // a stall in the cycle of the clear request still sets the flag.
+  assign credit_stall = rows_ready & bank_full & first_plane & ~credit_open & ~config_load;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      credit_stall_q <= 1'b0;
+    end else if (credit_stall) begin
+      credit_stall_q <= 1'b1;
+    end else if (clear_request) begin
+      credit_stall_q <= 1'b0;
     end
   end
 
