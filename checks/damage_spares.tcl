@@ -1,4 +1,4 @@
-# Damaged copies for the spares check
+# Damaged and patched copies for the spares check
 package require json
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -179,6 +179,87 @@ switch $damage {
       }
     }
     puts "damage: $damage, $moved spares moved to the southwest corner"
+  }
+  used {
+    # Use an inverter and a NAND2 of the sequencer's cluster as a fix does, and list them: the D pin of
+    # one flop moves to NAND2(~its old D net, the QN net of another flop). That QN net also feeds the
+    # next flop's SI, as a fix may read a register that is on a chain.
+    set flops {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match u_sequencer.* $name] && ![string match u_sequencer.accepted_q* $name]
+          && [$inst findITerm D] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
+        lappend flops [list $name $inst]
+      }
+    }
+    set sink ""
+    set chained ""
+    foreach flop [lsort -index 0 $flops] {
+      set inst [lindex $flop 1]
+      set data [[$inst findITerm D] getNet]
+      set output [[$inst findITerm QN] getNet]
+      set scan_loads 0
+      if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            incr scan_loads
+          }
+        }
+      }
+      if {$sink eq "" && $data ne "NULL" && [llength [$data getITerms]] == 2 && [llength [$data getBTerms]] == 0} {
+        set sink $inst
+        set first_net $data
+      } elseif {$chained eq "" && $scan_loads > 0} {
+        set chained $inst
+        set second_net $output
+      }
+    }
+    if {$sink eq "" || $chained eq ""} {
+      error "damage: no sequencer flop with a D net of one driver, or none whose QN feeds a chain"
+    }
+    set inverter [$block findInst ${prefix}sequencer_inverter_1]
+    set nand [$block findInst ${prefix}sequencer_nand2_1]
+    if {$inverter eq "NULL" || $nand eq "NULL"} {
+      error "damage: no inverter or NAND2 spare in the sequencer's cluster"
+    }
+    set inverted [odb::dbNet_create $block eco_check_inverted]
+    set term [odb::dbNet_create $block eco_check_term]
+    foreach {inst pin net} [list $inverter A $first_net $inverter Y $inverted $nand A $inverted \
+        $nand B $second_net $nand Y $term $sink D $term] {
+      [$inst findITerm $pin] disconnect
+      [$inst findITerm $pin] connect $net
+    }
+
+    set channel [open $::env(USED_LIST) w]
+    puts $channel [join {instance kind cluster connections} \t]
+    puts $channel [join [list [$inverter getName] inverter sequencer "A=[$first_net getName] Y=eco_check_inverted"] \t]
+    puts $channel [join [list [$nand getName] nand2 sequencer \
+      "A=eco_check_inverted B=[$second_net getName] Y=eco_check_term"] \t]
+    close $channel
+    puts "damage: $damage, [$inverter getName] and [$nand getName] drive [$sink getName]/D from\
+      [$first_net getName] and [$second_net getName] ([$chained getName]/QN, on a chain), listed in $::env(USED_LIST)"
+  }
+  chain_output {
+    # Join the output of a used spare to the first scan input found
+    set inst [$block findInst ${prefix}sequencer_nand2_1]
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      error "damage: [$inst getName] drives nothing, so the database is not a patched one"
+    }
+    set moved ""
+    foreach other [$block getInsts] {
+      set scan_input [$other findITerm SI]
+      if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+        $scan_input connect $net
+        set moved $other
+        break
+      }
+    }
+    if {$moved eq ""} {
+      error "damage: no scan flop with a connected SI"
+    }
+    puts "damage: $damage, [$moved getName]/SI moved to [$net getName], the output of [$inst getName]"
   }
   default {
     error "damage: unknown damage $damage"

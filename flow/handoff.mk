@@ -75,13 +75,15 @@ $(eval $(call leakage_rules,slow,ss,SLOW))
 $(eval $(call leakage_rules,fast,ff,FAST))
 $(eval $(call leakage_rules,typical,tt,TYPICAL))
 
-# Spare lists of each level from its final database, kept only when the spares check passes
-$(HANDOFF_WORK)/lutmm_tile_spares.tsv: $(TILE)/final.odb checks/spares.tcl flow/spares.json $(SLOW_LIBS)
-	$(call spares_check,lutmm_tile,$<,$(HANDOFF_WORK)/spares)
+# Spare lists of each level from its final database, with the spares that a fix used marked, kept only
+# when the spares check passes
+$(HANDOFF_WORK)/lutmm_tile_spares.tsv: $(TILE)/final.odb checks/spares.tcl flow/spares.json $(SLOW_LIBS) \
+  $(SPARES_USED_lutmm_tile)
+	$(call spares_check,lutmm_tile,$<,$(HANDOFF_WORK)/spares,$(SPARES_USED_lutmm_tile))
 	@cp $(HANDOFF_WORK)/spares/lutmm_tile_spares.tsv $@
 
-$(HANDOFF_WORK)/lutmm_spares.tsv: $(TOP)/final.odb checks/spares.tcl flow/spares.json $(SLOW_LIBS)
-	$(call spares_check,lutmm,$<,$(HANDOFF_WORK)/spares)
+$(HANDOFF_WORK)/lutmm_spares.tsv: $(TOP)/final.odb checks/spares.tcl flow/spares.json $(SLOW_LIBS) $(SPARES_USED_lutmm)
+	$(call spares_check,lutmm,$<,$(HANDOFF_WORK)/spares,$(SPARES_USED_lutmm))
 	@cp $(HANDOFF_WORK)/spares/lutmm_spares.tsv $@
 
 HANDOFF_SOURCES := $(TOP)/final.gds $(TOP)/views/lutmm.lef $(TOP)/final.v $(TOP)/final.spef \

@@ -38,7 +38,7 @@ FILES = [
     ("lutmm", "lutmm.spef", "lutmm/final.spef", "top", "SS TT FF", "parasitics of the top's own nets, one extraction for every corner"),
     ("lutmm", "lutmm.func.sdc", "constraints/lutmm.func.sdc", "", "", "constraints, functional mode"),
     ("lutmm", "lutmm.shift.sdc", "constraints/lutmm.shift.sdc", "", "", "constraints, scan shift mode"),
-    ("lutmm", "lutmm_spares.tsv", "lutmm/final.odb", "top", "", "spare cells of the top's own logic"),
+    ("lutmm", "lutmm_spares.tsv", "lutmm/final.odb", "top", "", "spare cells of the top's own logic, those that a fix used marked"),
     ("lutmm_tile", "lutmm_tile.gds", "lutmm_tile/final.gds", "tile", "", "layout"),
     ("lutmm_tile", "lutmm_tile.lef", "lutmm_tile/views/lutmm_tile.lef", "tile-views", "", "abstract"),
     ("lutmm_tile", "lutmm_tile_ss.lib", "lutmm_tile/views/lutmm_tile_ss.lib", "tile-views", "SS", "timing view"),
@@ -48,7 +48,7 @@ FILES = [
     ("lutmm_tile", "lutmm_tile.spef", "lutmm_tile/final.spef", "tile", "SS TT FF", "parasitics, one extraction for every corner"),
     ("lutmm_tile", "lutmm_tile.func.sdc", "constraints/lutmm_tile.func.sdc", "", "", "constraints, functional mode"),
     ("lutmm_tile", "lutmm_tile.shift.sdc", "constraints/lutmm_tile.shift.sdc", "", "", "constraints, scan shift mode"),
-    ("lutmm_tile", "lutmm_tile_spares.tsv", "lutmm_tile/final.odb", "tile", "", "spare cells of the tile, in every tile instance"),
+    ("lutmm_tile", "lutmm_tile_spares.tsv", "lutmm_tile/final.odb", "tile", "", "spare cells of the tile, in every tile instance, those that a fix used marked"),
 ]
 
 # Sign-off's power figures, copied into power.csv
@@ -194,10 +194,13 @@ def write_folder(args):
         os.makedirs(os.path.join(args.out, level), exist_ok=True)
 
     # Copy the files
+    spares = {}
     for level, name, source, _, _, _ in FILES:
         _, copied = source_path(args, name, source)
         if not os.path.isfile(copied):
             fail(f"missing {copied}")
+        if name.endswith("_spares.tsv"):
+            spares[level] = read_spares(copied)
         shutil.copyfile(copied, os.path.join(args.out, level, name))
         print(f"handoff: {level}/{name} from {copied}")
 
@@ -231,7 +234,18 @@ def write_folder(args):
         writer.writerows(rows)
     print(f"handoff: power.csv, {len(rows)} figures")
 
-    write_readme(args, leakage, reports)
+    write_readme(args, leakage, reports, spares)
+
+
+def read_spares(path):
+    """The spares of a level's list, and those that a fix used."""
+    with open(path) as handle:
+        rows = list(csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"))
+    if not rows or "used" not in rows[0] or any(row["used"] not in ("yes", "no") for row in rows):
+        fail(f"{path} does not mark each spare used or not (column used, yes or no)")
+    used = [row["instance"] for row in rows if row["used"] == "yes"]
+    print(f"handoff: {path}, {len(rows)} spares, {len(used)} used")
+    return len(rows), used
 
 
 def steady_window(report, path):
@@ -274,7 +288,7 @@ def write_corners(args):
     print(f"handoff: {args.out}, {len(rows)} figures of {args.run}")
 
 
-def write_readme(args, leakage, reports):
+def write_readme(args, leakage, reports, spares):
     top_power = reports["lutmm"][1]["figures"]
     tile_power = reports["lutmm_tile"][1]["figures"]
     lines = [
@@ -364,11 +378,22 @@ def write_readme(args, leakage, reports):
         "",
         "lutmm_spares.tsv and lutmm_tile_spares.tsv list each level's spare cells, as the spares check",
         "(checks/spares.tcl) read them from the final database and passed them: instance, cell, kind, cluster,",
-        "the cell's centre in µm in the level's own coordinates, and for a flop the clock port and the clock",
-        "tree's leaf net on its CLK. The tile's spares stand in each of the sixteen tile instances, under the",
-        "instance's name (g_tile[3].u_tile/spare_table_0_nand2_1). Every input is tied at its cluster's",
-        "TIELOx1 (data) or TIEHIx1 (SETN, RESETN), every output is open, and no spare is on a scan chain. A",
-        "metal-only fix reconnects them by wiring alone, as the integration notes describe under Spare cells.",
+        "the cell's centre in µm in the level's own coordinates, for a flop the clock port and the clock",
+        "tree's leaf net on its CLK, and whether a metal-only fix has used the spare (used, yes or no). The",
+        "tile's spares stand in each of the sixteen tile instances, under the instance's name",
+        "(g_tile[3].u_tile/spare_table_0_nand2_1). A spare marked no is free: every input is tied at its",
+        "cluster's TIELOx1 (data) or TIEHIx1 (SETN, RESETN) and its output is open. A spare marked yes is wired",
+        "into the logic by a fix, on the nets that the fix's list gives and the check compared with the",
+        "database. No spare is on a scan chain. A later fix reconnects free spares by wiring alone, as the",
+        "integration notes describe under Spare cells.",
+        "",
+        "| level | spares | used |",
+        "|---|---|---|",
+    ]
+    for level in ("lutmm", "lutmm_tile"):
+        count, used = spares[level]
+        lines.append(f"| {level} | {count} | {', '.join(used) if used else 'none'} |")
+    lines += [
         "",
         "## Checking the folder",
         "",

@@ -177,3 +177,130 @@ With the spares' supply pins joined in the place stage (commit 371fe3c), the wor
 
 ``make handoff`` on that build wrote both spare lists into the hand-off folder, and sign-off passed the
 tile and every check of the top but record (runs/eco_base.rst).
+
+Lists of used spares
+====================
+
+A metal-only fix lists the spares that it used in a tab-separated file with the header ``instance kind
+cluster connections`` and one row per spare, where ``connections`` gives every pin that the fix
+connected as PIN=NET, separated by spaces (``A=_14092_ Y=eco_credit_stall_no``). ``make check-spares``
+reads each level's list from SPARES_USED_lutmm and SPARES_USED_lutmm_tile, which are empty by default,
+meaning that no spare is used. With a list, the check:
+
+- counts the listed spares apart. Each cluster's line gives how many spares are used and left, a cluster
+  with a used spare also gives each used kind with what is left of it, and each kind's line gives the
+  same over the level. A used spare is still placed, so a cluster is short only where a cell is missing.
+- fails where a listed spare drives nothing or has every input still on its tie (not used), where a spare
+  that drives logic is not listed (not listed), where a listed pin is on another net or a connected pin of
+  a listed spare is not in the list (wrong connection), and where a row names a spare, kind or cluster
+  against the plan (used list). A spare with an input off its tie and its output open is an unused spare
+  no longer tied (untied input), as before.
+- allows a listed spare's connected output and its inputs off the tie. Its cell, placement, dont_touch,
+  supplies and clock are checked as before. Its inputs may read a scan chain's net, since every link of a
+  chain is also a register's functional output, but its output must not drive one.
+- writes the column ``used`` (yes or no) into the level's spare list, which the hand-off copies.
+
+The reach keeps the rule of the specification's Plan section: every placed cell lies within reach of a
+full cluster, and a cluster with a used spare is no longer full, so it is left out. The check also prints,
+not judged, the reach to the clusters that still hold a free spare of each kind.
+
+The runs below were made on branch spares-used, with two threads a session, on release 1.2's final
+databases (/var/cache/lutmm-build10/lutmm_tile/final.odb and /var/cache/lutmm-build11/lutmm/final.odb,
+the same bytes as release-7's).
+
+Without a list, ``make check-spares`` passed both levels with the same log lines as before the change
+(``reach 33.56 um at _53507_`` and ``reach 101.98 um at place14079``), the spare lists gaining only the
+column ``used``, all ``no``. ``make check-spares-damaged`` gave the same verdict on every damaged tile as
+in Damaged copies above, in 1 min 43 s.
+
+``make check-spares-used-damaged`` (1 min 22 s) patches a copy of the top with a made-up fix: the D pin of
+u_sequencer.bank_state_q[0] moves to NAND2(~its old D net, the QN net of bank_state_q[1], which also
+feeds a chain's SI), built from spare_sequencer_inverter_1 and spare_sequencer_nand2_1, and the patch
+writes their list. The check passed the copy with the list::
+
+    spares: cluster sequencer       23 of  23,  2 used,  21 left, at 11.02 176.72 um, 2.59 x 2.43 um, flops on clk_core
+    spares: cluster sequencer used inverter 1 (1 of 2 left), nand2 1 (1 of 2 left)
+    spares: reach worst place14079 (BUFx3_ASAP7_75t_L) at 178.79 138.65 um, 101.98 um from cluster pair_1, over 22785 cells
+    spares: PASS lutmm, 345 spares in 15 clusters as planned, 2 used on the listed nets, supplies connected,
+            the others' inputs tied and outputs open, flops clocked from the plan's clocks, reach 101.98 um
+            at place14079 (limit 120.0 um)
+
+and marked the two used in its spare list. It then failed each case for its own reason::
+
+    spares-used-unlisted: ... FAIL lutmm, untied input (3), output connected (2), scan chain (1); ...
+    spares-used-missing: ... FAIL lutmm, not listed (1); ...
+    spares-used-extra: ... FAIL lutmm, not used (1); ...
+    spares-used-wrong: ... FAIL lutmm, wrong connection (1); ...
+    spares-used-kind: ... FAIL lutmm, used list (1); ...
+    spares-used-untied: ... FAIL lutmm, untied input (1); ...
+    spares-used-chain: ... FAIL lutmm, scan chain (1); ...
+    spares-used-absent: ... FAIL lutmm, no list of used spares build/checks/used/absent.tsv
+    spares-used-headless: ... FAIL lutmm, build/checks/used/headless.tsv begins with "spare_sequencer_inverter_1 ...
+
+The cases are the copy without a list, the list without the NAND2's row, with a row for the unused
+spare_sequencer_nor2_1, with the inverter's Y on the NAND2's output net, with the NAND2 listed as a NOR2,
+spare_apb_nand2_1's A moved to a logic net, a flop's SI moved onto the NAND2's output, no list file, and a
+list without its header.
+
+Reach after a fix
+-----------------
+
+With the reach held to full clusters, a fix in one cluster can break it. The table gives the worst reach
+with one cluster left out, from the clusters' centres in release 1.2's final databases (a scratch session
+of the check's own loop; the two rows that name one spare were also run through ``make check-spares``
+with a one-row list, which failed with not used and reach for these figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clusters left out
+     - Worst reach
+     - Cells beyond the limit
+   * - none, tile (limit 40 um)
+     - 33.56 um
+     - 0
+   * - table_1 (a spare_table_1_mux2_1 row)
+     - 50.79 um
+     - 506
+   * - table_0, spine_1, lane_back_2, weight_2
+     - 47.90, 44.09, 41.82, 41.17 um
+     - 296, 101, 23, 12
+   * - the other eleven, one at a time
+     - 33.56 to 38.80 um
+     - 0
+   * - lane_back_0 to 2, lane_head_0 and 1, table_0 (six AO22 along the lanes for a per-lane fix)
+     - 55.11 um
+     - 1,629
+   * - weight_1, lane_head_0, lane_back_0 and 1, builder, activation (six AO22 chosen for the reach)
+     - 38.12 um
+     - 0
+   * - none, top (limit 120 um)
+     - 101.98 um
+     - 0
+   * - sequencer, apb and crossing (the clusters of STATUS.CREDIT_STALL)
+     - 101.98 um
+     - 0
+   * - pair_0 (a spare_pair_0_inverter_1 row)
+     - 122.36 um
+     - 23
+   * - pair_1
+     - 121.12 um
+     - 3
+   * - the other twelve, one at a time
+     - 101.98 um
+     - 0
+
+The fix planned for STATUS.CREDIT_STALL keeps the rule. A fix that takes a spare from table_0, table_1,
+spine_1, lane_back_2 or weight_2 in the tile, or from pair_0 or pair_1 at the top, does not, and a
+per-lane fix in the tile keeps it only with six clusters chosen for the reach rather than for the lanes.
+After such a fix the check fails on reach. The specification gives no reach rule for a layout with used
+spares, and the check does not relax its own.
+
+Not run with a list
+-------------------
+
+- The check on a database patched by the top's ECO stage, which does not exist yet, and with a tile list.
+- ``make handoff`` in full. The two spare-list rules of the hand-off ran on release 1.2's databases without
+  a list and on the patched copy of the top with its list (``make -o`` on the copied databases), and
+  flow/handoff.py's spare reader and README were run on those lists alone.
