@@ -69,7 +69,7 @@ OWN_CHECKS := check-targets check-targets-damaged check-targets-top check-scan-f
   check-flat-timing-top check-flat-clock-top check-slvt check-spine-bound check-flat-damaged check-clock-gate \
   check-clock-gate-damaged check-view-readback-damaged check-sustained-rtl check-sustained-gate check-sustained-damaged \
   check-views-top check-views-load-damaged check-views-damaged check-views-tile check-views-tile-damaged check-spares \
-  check-spares-damaged check-spares-used-damaged
+  check-spares-damaged check-spares-used-damaged check-base check-base-damaged check-patch-layers-damaged
 
 signoff-tile: tile
 	-$(SIGNOFF) run signoff/lutmm_tile.toml --record
@@ -118,7 +118,8 @@ signoff: tile top top-views
 	    echo "$$verdict" | grep -q '^SIGNOFF PASS' || status=1; \
 	  done; exit $$status
 
-# A release: every level from the checkout, sign-off with its figures recorded, the hand-off, the own checks
+# A release: the base from release 1.2's commit, the patch, sign-off with its figures recorded, the hand-off, the own checks
 # and the release bars at both levels
 release:
+	@$(MAKE) --no-print-directory base
 	@$(MAKE) --no-print-directory signoff RELEASE=1

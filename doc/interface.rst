@@ -373,15 +373,23 @@ changes several bits at once.
 
 CREDIT_STALL tells software whether the accumulation buffer's credits ever throttled the engine. It is set
 in each clk_core cycle in which the sequencer holds the first plane of a pass only for lack of credit:
-both weight rows have a beat, the vector's activation bank is full, no configuration load takes the
-cycle, and the count of results issued and not credited has reached the credit limit with no credit
-arriving in that cycle. A cycle that waits for a beat, for the bank or for a load does not set it, and
-nor do the later planes of a pass, which never wait for a credit. With a credit limit of 0, which a core
-reset gives, no pass issues, and the first cycle in which a vector's first plane is ready sets the bit.
-It stays 1 until a successful CLEAR_ERR reaches the core (the same clear as for CREDIT_ERR) or a core
-reset. A stall that goes on past the clear sets it again in the next cycle. It reads 0 in core reset.
-CREDIT_STALL has a two-flop synchronizer of its own into the pclk domain, so a read sees a change two to
-three pclk cycles late, as for CREDIT_ERR. An APB reset leaves it unchanged.
+both weight rows have a beat, the vector's activation bank is full, the core copies do not load a
+configuration in that cycle, and the count of results issued and not credited has reached the credit
+limit with no credit taken in that cycle. A credit taken in the cycle opens the issue, while a credit that
+arrives with no result outstanding is dropped and opens nothing. A cycle that waits for a beat, for the
+bank or for a load does not set the bit, and nor do the later planes of a pass, which never wait for a
+credit. With a credit limit of 0 no pass issues, and the first cycle in which a vector's first plane is
+ready sets the bit. A core reset gives that limit, so load a configuration and write CLEAR_ERR before you
+send traffic after a core reset if the bit is to record the buffer's credits alone.
+
+The bit stays 1 until a successful CLEAR_ERR reaches the core (the same clear as for CREDIT_ERR) or a core
+reset. A stall in the cycle of the clear keeps it at 1, so it reads 0 after a clear only if no stall came
+in that cycle or later. The core reset clears it with the rest of the core state, at the second clk_core
+edge after rst_core_n falls. CREDIT_STALL has a two-flop synchronizer of its own into the pclk domain, so
+a read sees a change two to three pclk cycles late, as for CREDIT_ERR. A read in a core reset shorter than
+that may therefore still return 1. An APB reset leaves the bit unchanged. The synchronizer flops have no
+reset, so after power-up STATUS bit 4 is known once both clocks have run for three pclk cycles with
+rst_core_n low.
 
 Failing accesses
 ----------------
@@ -454,6 +462,8 @@ says that the order is free, the block gives the same result in either order.
    * - Credit stall and the core's clear in one cycle
      - CREDIT_STALL stays 1 and CLEAR_PENDING still falls, as for CREDIT_ERR. Read STATUS again after
        CLEAR_PENDING is 0. If the stall has ended by then, a later CLEAR_ERR clears the bit.
+   * - Credit with no result outstanding while the first plane waits at a limit of 0
+     - The credit is dropped and sets CREDIT_ERR. It opens no issue, so the cycle also sets CREDIT_STALL.
    * - Credit stall while LOAD is pending
      - The load waits for the sequencer to be idle, which needs every credit returned, so a stall with
        results outstanding goes on setting CREDIT_STALL and the load waits with it. With a credit limit
@@ -494,9 +504,10 @@ says that the order is free, the block gives the same result in either order.
      - CREDIT_STALL is core state and is untouched. The first read after the APB reset returns it as 1,
        since its synchronizer runs on pclk through the reset.
    * - rst_core_n while the first plane waits for credit
-     - CREDIT_STALL is cleared at the first clk_core edge after the fall and reads 0 from two to three pclk
-       cycles later, during the reset and after it. After the reset the credit limit is 0, so the bit is
-       set again once a vector's first plane is ready, until a LOAD gives a limit above 0.
+     - CREDIT_STALL is cleared at the second clk_core edge after the fall and reads 0 from two to three pclk
+       cycles later, during the reset if it lasts that long, and after it. After the reset the credit limit
+       is 0, so the bit is set again once a vector's first plane is ready, until a LOAD gives a limit above
+       0.
    * - presetn while LOAD is pending
      - The request is withdrawn. The core copies hold either the values before the LOAD or the values of
        the LOAD, never a mix or a reset value. LOAD_PENDING reads 0 after the reset, and you can write LOAD

@@ -489,9 +489,9 @@ rows have a beat, the bank being read is full, no load takes the cycle, and the 
 limit with no credit taken in the cycle (a credit taken in the cycle opens the issue). A cycle that waits
 for a beat, for the bank or for a load does not set it, and the later planes of a pass never wait for a
 credit. With a limit of 0 no pass issues, and the first cycle in which a vector's first plane is ready
-sets the bit. The core's clear (a successful CLEAR_ERR, as for CREDIT_ERR) and the core reset clear it; a
-stall in the cycle of the clear still sets it, as an excess credit does for CREDIT_ERR, and a stall that
-outlasts the clear sets it again. It reads 0 in core reset. The bit was added after the RTL freeze by a
+sets the bit. The core's clear (a successful CLEAR_ERR, as for CREDIT_ERR) and the core reset clear it. A
+stall in the cycle of the clear still sets it, as an excess credit does for CREDIT_ERR. It reads 0 in core
+reset once the synchronizer has followed. The bit was added after the RTL freeze by a
 change request and is built in metal alone from spare cells (Late changes).
 
 Let D be the number of cycles from the edge at which the buffer first samples res_valid of a result to
@@ -941,15 +941,17 @@ the terms by their nets:
      -
      - new D of prdata[4]: the old D or the STATUS term
 
-That is 3 flops and 10 gates, against the estimate of 3 flops and 8 gates above: the sticky bit's set
-and clear take five gates rather than four, since the set is a term of two nets (b & ~o) and the clear
-wins against no set, and the synchronizer keeps the inverter between its stages that every
-synchronizer of the design has. Each spare is the nearest free spare of its kind in its cluster to the
+That is 3 flops and 10 gates, against the estimate of 3 flops and 8 gates above. The sticky bit's set and
+clear take five gates rather than four, because the set is a term of two nets (b & ~o) and a set in the
+cycle of the clear must win. The synchronizer keeps the inverter between its stages that every
+synchronizer of the design has. The spare flops are in no scan chain, so the three new registers are not
+scanned. Each spare is the nearest free spare of its kind in its cluster to the
 nets that it joins. The fix changes no cell, place or clock net: it moves the spares' inputs from their
 tie cells to the nets above, connects their outputs, and moves the D pin of prdata[4] from its old net
-to the new NAND2. Only the nets that change are routed again. The set path runs on clk_core from the
-sequencer's credit compare through b, the AOI22 and the NOR2 into the spare flop; the read path runs on
-pclk from the second stage through the read term into prdata[4]. The hand-off's spare lists mark the spares that the fix used.
+to the new NAND2. Only the nets that change are routed again. Two set paths run on clk_core into the
+spare flop, from the sequencer's credit compare through b and the AOI22, and from the core reset register
+through the clear acknowledge's D net and the NAND2, which is the longer. The read path runs on pclk from
+the second stage through the read term into prdata[4]. The hand-off's spare lists mark the spares that the fix used.
 
 Spare cluster
 -------------

@@ -89,6 +89,7 @@ $(HANDOFF_WORK)/lutmm_spares.tsv: $(TOP)/final.odb checks/spares.tcl flow/spares
 HANDOFF_SOURCES := $(TOP)/final.gds $(TOP)/views/lutmm.lef $(TOP)/final.v $(TOP)/final.spef \
   $(TILE)/final.gds $(TILE)/views/lutmm_tile.lef $(TILE)/final.v $(TILE)/final.spef \
   $(HANDOFF_WORK)/lutmm_tile_spares.tsv $(HANDOFF_WORK)/lutmm_spares.tsv \
+  $(TOP)/patch_used.tsv $(TOP)/patch_nets.txt $(TOP)/patch_layers.tsv \
   $(foreach level,lutmm lutmm_tile,$(foreach suffix,ss ff tt,$(HANDOFF_WORK)/$(level)_$(suffix).lib)) \
   $(foreach suffix,ss ff tt,$(HANDOFF_WORK)/lutmm_$(suffix)_early.lib) \
   $(foreach level,lutmm lutmm_tile,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))

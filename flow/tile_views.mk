@@ -1,7 +1,8 @@
 # The tile's timing views, one Liberty file a corner from flat timing of its final netlist and parasitics
 # (flow/lutmm_tile/timing_views.tcl). The top's flow and sign-off read them for the sixteen tiles. The
 # rule names the flow's files, since checks/flat/load.tcl would otherwise take sign-off's exports where a
-# run has left them.
+# run has left them. The Liberty copies are order-only: they follow the kit, and a fresh copy in a build
+# folder that links the base's tile must not rebuild the base's views.
 
 TILE_VIEW_THREADS ?= 4
 
@@ -9,7 +10,7 @@ $(TILE)/hash/timing_views: FORCE
 	$(call content_hash,flow/lutmm_tile/timing_views.tcl flow/port_timing.tcl checks/flat/load.tcl constraints/lutmm_tile.func.sdc,$(VIEW_DRIVER) $(VIEW_LOAD_FF))
 
 define tile_timing_view_rule
-$(TILE)/views/lutmm_tile_$(2).lib: $(TILE)/hash/timing_views $(TILE)/final.v $(TILE)/final.spef $(FLAT_LIBRARIES)
+$(TILE)/views/lutmm_tile_$(2).lib: $(TILE)/hash/timing_views $(TILE)/final.v $(TILE)/final.spef | $(FLAT_LIBRARIES)
 	@mkdir -p $(TILE)/views $(TILE)/logs
 	@echo "$(1) timing view of lutmm_tile from flat timing"
 	@start=$$$$(date +%s); env BUILD=$(BUILD) VIEW_CORNER=$(1) VIEW_OUT=$(TILE)/views \

@@ -37,15 +37,19 @@ foreach row [lrange [split [string trim [read $list]] "\n"] 1 end] {
 close $list
 file delete $build/reports/patch_paths.rpt
 foreach pin $endpoints {
+  # The first synchronizer stage has no hold check: the constraints cut hold between the clocks
   set slacks {}
   foreach {delay corner} {max slow min fast} {
     set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0]
-    if {$path eq ""} {
+    if {$path ne ""} {
+      lappend slacks [format "%.1f ps" [get_property $path slack]]
+      report_checks -to $pin -path_delay $delay -corner $corner -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $build/reports/patch_paths.rpt
+    } elseif {$delay eq "min" && [string match spare_crossing_flop_* [get_full_name $pin]]} {
+      lappend slacks "none (asynchronous crossing)"
+    } else {
       error "final: no $delay path to [get_full_name $pin]"
     }
-    lappend slacks [get_property $path slack]
-    report_checks -to $pin -path_delay $delay -corner $corner -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 1 >> $build/reports/patch_paths.rpt
   }
-  puts [format "patch path: to %s, setup %.1f ps at SS, hold %.1f ps at FF" [get_full_name $pin] {*}$slacks]
+  puts [format "patch path: to %s, setup %s at SS, hold %s at FF" [get_full_name $pin] {*}$slacks]
 }
