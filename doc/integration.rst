@@ -703,8 +703,28 @@ scan input and sit on no chain, so a flop added by a fix is not scan-tested.
 
 The spare gates and the tie nets are dont_touch in the flow, so timing repair leaves them alone, and
 every spare is FIRM. The sixteen tiles share one layout, so a fix inside the tile changes all of them.
-make check-spares holds each level's final database to this plan. A database after a fix fails it at the
-spares that the fix used, because their inputs are no longer tied.
+make check-spares holds each level's final database to this plan. After a fix it takes the fix's list of
+used spares, counts the rest against the plan, and fails where a listed spare is unused, a used spare is
+not listed, or an unused spare is no longer tied. The hand-off's spare lists mark the used spares.
+
+Changes in release 1.3
+======================
+
+Release 1.3 adds one register bit and changes nothing else at the ports or in the register map. STATUS bit
+4, CREDIT_STALL, is a read-only sticky bit that records whether the accumulation buffer's credits ever held
+the engine (the Coaming-LUTMM interface specification gives it in full). It reads 0 in releases 1.0 to 1.2,
+so software that reads STATUS and masks bits 3:0 is unaffected. Clear it with CLEAR_ERR, the same write
+that clears CREDIT_ERR. After a core reset the credit limit is 0 until a LOAD, so traffic sent before the
+LOAD sets the bit; load a configuration and write CLEAR_ERR before the traffic if you read it.
+
+The change is a metal-only fix on the layout of release 1.2. The top uses 13 spares of its sequencer,
+crossing and apb clusters (3 flops and 10 gates), and only wiring and vias changed: no cell was added,
+removed, moved or resized, fill and tie cells stayed, and the clock tree kept its cells, places and sinks.
+The tile is release 1.2's, the same bytes. The pins, the outline and the abstract (lutmm.lef) are those of
+release 1.2, and the Liberty views differ only in their timing figures. The hand-off carries the patch's
+list of used spares (lutmm/lutmm_patch_used.tsv), the nets it routed again (lutmm/lutmm_patch_nets.txt)
+and the layers whose shapes changed (lutmm/lutmm_patch_layers.tsv), which are the masks that a re-spin
+of release 1.2 needs. The three new registers are not on a scan chain.
 
 Demonstrations
 ==============

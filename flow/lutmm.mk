@@ -56,9 +56,9 @@ TOP_SETTINGS := MIN_LAYER=M2 MAX_LAYER=M7 PLACE_DENSITY=0.60 TILE_LEF=$(TILE_LEF
 # Release 1.3 is a metal-only patch on release 1.2's layout
 # The base is release 1.2 built from its own sources at its commit, in a folder of its own and at the
 # same thread count. The tile and the top's stages up to fill are the base's, and the patch stage
-# rewires spares on the base's final database. make base must run first in a new build folder, since it
-# links the base's kit and tile into it: a fresh copy of the kit would be newer than the base's tile and
-# make would build the tile again.
+# rewires spares on the base's final database. make base must run first in a new build folder: it links
+# the base's kit, since a fresh copy of the kit would be newer than the base's tile and make would build
+# the tile again, and it copies the base's tile, which sign-off's [frozen] compares with the base's own.
 BASE_COMMIT := 8409ba1f6462536d0493a321781079a7871cda33
 BASE := $(BUILD)/base
 BASE_TOP := $(BASE)/lutmm
@@ -75,11 +75,10 @@ $(BASE_TOP)/final.odb: $(BASE)/hash/source
 	@$(MAKE) --no-print-directory -C $(BASE)/source BUILD=$(abspath $(BASE)) THREADS=$(THREADS) tile top \
 	  > $(BASE)/build.log 2>&1 || { tail -30 $(BASE)/build.log; exit 1; }
 	@grep -E '^(synthesis|checkpoint|worst|gds:|views:)' $(BASE)/build.log || true
-	@for folder in kit lutmm_tile lutmm_tile_abstract; do \
-	  if [ -e $(BUILD)/$$folder ] && [ ! -L $(BUILD)/$$folder ]; then \
-	    echo "base: $(BUILD)/$$folder is a folder of its own, not the base's"; exit 1; fi; \
-	  ln -sfn base/$$folder $(BUILD)/$$folder; done
-	@echo "base: $(BUILD)/kit, $(BUILD)/lutmm_tile and $(BUILD)/lutmm_tile_abstract are the base's"
+	@if [ -e $(BUILD)/kit ] && [ ! -L $(BUILD)/kit ]; then echo "base: $(BUILD)/kit is a folder of its own"; exit 1; fi
+	@ln -sfn base/kit $(BUILD)/kit
+	@for folder in lutmm_tile lutmm_tile_abstract; do rm -rf $(BUILD)/$$folder; cp -a $(BASE)/$$folder $(BUILD)/$$folder; done
+	@echo "base: $(BUILD)/kit links the base's kit; $(BUILD)/lutmm_tile and $(BUILD)/lutmm_tile_abstract are copies of the base's"
 
 base: $(BASE_TOP)/final.odb
 

@@ -63,7 +63,10 @@ VSS 1.51% (10.60 mV), the tile's 0.32% and 0.31% (2.26 and 2.17 mV).
 
 ## RTL freeze
 
-The RTL is frozen at commit 311b496. The outlines at freeze are ceilings under `[[goal]]` in the
+The RTL is frozen at commit 311b496. One change came after the freeze: the change request
+STATUS.CREDIT_STALL (STATUS bit 4, specification, Credits and Late changes), made in the RTL at commit
+e1a3d48 with that request as its reason, and in the layout as a metal-only fix on release 1.2 (release
+1.3). Every other RTL file is as frozen. The outlines at freeze are ceilings under `[[goal]]` in the
 specification's limits of each level:
 
 | level | outline | area |
