@@ -9,7 +9,10 @@ decisions on configuration loading and resets, and R2-1 to R2-4 are the cases of
 Rows P-1 to P-6 are faults that layout runs showed, and V-1 a gap that the mutant draw showed. Rows E-1
 to E-14 come from a review of the late-change plan (the spare clusters of the specification's Late
 changes section and the 187-row spine), worked from the requirements and the plan with concrete cases
-and the RTL, constraints and kit cells that the cases needed; it ran no tool. Each
+and the RTL, constraints and kit cells that the cases needed; it ran no tool. Rows E-15 to E-28 come from
+a review of the change request STATUS.CREDIT_STALL before release 1.3, worked from the requirements, the
+specification's new text and the placed patch map alone, with cycle tables and the patch's path reports;
+it ran no tool and read no RTL. Each
 row gives the failing case, its severity, the fix now in the design or the reason for none, and the test
 or run that covers it. The cases use the plan's sizes, with LANES = 8, and every fix holds at the
 design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
@@ -343,3 +346,73 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - medium
      - Run sign-off at both levels on the layouts with spares.
      - sign-off of tile-spares-2 and top-route-11; release-7
+   * - E-15. A stall in the cycle of the core's clear
+     - The sticky bit must stay 1 (set wins, as for CREDIT_ERR); with the stall going on past the clear the opposite rule also reads 1 a cycle later, so only a stall that ends at that edge tells them apart.
+     - medium
+     - The patch map's NOR2 and AOI22 give next = ~core_reset & ((q & ~clear) | stall), which the specification states.
+     - sign-off's equiv and rtl on patch-1 (next state of the flop against the RTL); the top bench's stall test, clear-cycle case
+   * - E-16. The core reset's edge
+     - core_reset is a register, so the bit clears at the second clk_core edge after rst_core_n falls, not the first that the first draft said.
+     - low
+     - The interface specification gives the second edge.
+     - the top bench's stall test, core reset case; sign-off's rtl
+   * - E-17. First read after a short reset
+     - A core reset of the minimum 4 clk_core cycles ends before the synchronizer has followed, so a read in it may return the old 1; presetn alone leaves the bit, and a read after it returns 1 only if the bit was set three pclk edges before.
+     - medium
+     - The interface specification states both windows.
+     - the top bench's stall test, reset cases
+   * - E-18. Power-up value of the synchronizer
+     - The spare flops have no reset, so STATUS bit 4 is unknown until both clocks have run with rst_core_n low; the same holds for CREDIT_ERR and IDLE.
+     - low
+     - The interface specification gives the condition (three pclk cycles with rst_core_n low).
+     - not covered by an X-propagating gate-level run
+   * - E-19. prdata[4]'s read term outside its reset term
+     - The old D of prdata[4] carries the register's clear; the new OR term must be 0 whenever that clear acts.
+     - medium
+     - The term reads the same read enable (access_next & ~pwrite) that the old D uses.
+     - sign-off's equiv and rtl on patch-1 (next state of prdata[4])
+   * - E-20. Existing paths through the tapped nets
+     - The patch loads eight base nets, b and o of the issue among them, whose paths reach every tile.
+     - high
+     - None needed: the top's worst slacks are those of the base.
+     - patch-1's final stage (+26.84 ps setup, +5.31 ps hold, as the base) and sign-off's timing
+   * - E-21. The worst set path
+     - The clear term from the core reset register, not the credit compare, sets the new flop's slack.
+     - low
+     - The specification names both paths.
+     - runs/patch_terms.tcl on patch-1: clear term 225.6 ps, credit compare 382.3 ps at SS
+   * - E-22. Naming of the spare registers
+     - The crossing and the equivalence must see the spares as credit_stall_q and u_stall_sync.
+     - low
+     - A [[crossing]] entry names spare_sequencer_flop_1.
+     - sign-off's crossings, equiv and rtl on patch-1
+   * - E-23. A second status bit
+     - After the fix the sequencer cluster has no inverter and no AOI22 left, the crossing cluster no plain flop and the apb cluster no inverter or NAND3; the same map does not fit again, and the apb cluster's two flops are the last plain pclk flops.
+     - medium
+     - None made. A second bit needs gates with tied inputs as inverters and the apb cluster's flops for its synchronizer.
+     - make check-spares with the used list (free kinds per cluster)
+   * - E-24. A dropped credit at a limit of 0
+     - A credit with no result outstanding arrives but is not taken, so whether it opens the issue was open.
+     - medium
+     - The interface specification gives a row: it opens nothing and the cycle sets CREDIT_STALL.
+     - the top bench's stall test where it covers the row (see the README's open list)
+   * - E-25. The load cycle
+     - "A load takes the cycle" was not defined.
+     - low
+     - The interface specification defines it as the cycle in which the core copies load a configuration.
+     - the top bench's stall test, pending-load cases
+   * - E-26. A limit of 0 after a core reset
+     - Every core reset gives a limit of 0, so traffic before a LOAD sets the bit although configuration, not credit, held the engine.
+     - low
+     - The interface specification and the integration notes tell you to load and clear before traffic.
+     - the top bench's stall test, limit-0 case
+   * - E-27. Set conditions that need cycle alignment
+     - A credit in the first ready cycle, a cycle lacking both a beat and a credit, and the later planes of a pass must not set the bit.
+     - low
+     - None needed in the design.
+     - the top bench's stall test and the mutant draw
+   * - E-28. Scan coverage of the new registers
+     - The spare flops are on no chain, so the three new registers are not scanned.
+     - low
+     - The specification says so.
+     - make check-scan-flush-top (chains unchanged)

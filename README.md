@@ -74,6 +74,52 @@ specification's limits of each level:
 | tile | 76.896 x 129.600 um, from 54% utilization | 9,965.7 um2 |
 | die (top) | 645.732 x 319.140 um | 206,078.9 um2 |
 
+## Release 1.3 (in progress)
+
+Release 1.3 adds STATUS bit 4, CREDIT_STALL, a change request that came after release 1.2: a sticky bit
+that is set in each clk_core cycle in which the first plane of a pass waits only for lack of credit,
+cleared by CLEAR_ERR and the core reset, and read through a synchronizer of its own (the interface
+specification, STATUS register, and the specification's Credits and Late changes sections). It is made
+as a metal-only fix on release 1.2's layout, from spare cells; the tile is not touched.
+
+What stands at commit 0bcf4af and after, on the working build (patch-1, `runs/patch.rst`):
+
+- RTL: the sequencer's credit_stall_q, a synchronizer u_stall_sync in the crossing and STATUS bit 4 in
+  the APB registers (commit e1a3d48, after the freeze, with the change request as its reason).
+- `make base` builds release 1.2 from an archive of its commit 8409ba1 in `build/base` and copies its tile
+  into the build folder; `make check-base` compares the rebuilt layouts and views with release-7's
+  digests (16 files). The patch stage (flow/lutmm/patch.tcl) finds its base nets by name and checks each
+  one's fan-in, takes the nearest free spare of each kind in the sequencer, crossing and apb clusters
+  and writes the list of what it used; the final stage times the new paths.
+- patch-1 used 13 spares (3 flops, 10 gates: two more gates than the estimate, since a set in the
+  cycle of the clear must win and the synchronizer keeps its inter-stage inverter). No cell was added,
+  removed, resized or moved; 24 nets changed their pins and sign-off's [frozen] counts 39 nets rerouted.
+  Shapes changed on M1 to M7 and V1 to V6; M8, M9, V7 and V8 are the base's. Holding M6 and M7 free in
+  global routing and every other net's wire fixed did not keep the router off M6 and M7 (`runs/patch.rst`).
+- New paths at patch-1's final stage: the sticky flop's set path +225.6 ps at SS (the clear term; the
+  credit compare +382.3 ps), the read path into prdata[4] +2,477 ps, hold +33.3 ps and +40.5 ps at FF,
+  the synchronizer's second stage +15.4 ps; no hold fix was needed. The top's worst slacks are the
+  base's, +26.84 ps setup and +5.31 ps hold.
+- Sign-off on patch-1, each group in its own folder: equiv and rtl against the resynthesized RTL, frozen
+  (top: ports, pins, pin_order, outline, placement, base_layers and clock_tree kept; tile: netlist,
+  placement, base_layers and clock_tree against the base's DEF, 0 of everything), crossings with the new
+  synchronizer's entry, structure, timing, clocks, power, grid, routing, drc, lvs and rebuilt (the top's
+  views rebuilt from the patched layout and committed; the LEF is the same bytes) all passed. The tile's
+  full run passed every check but frozen, which then had the base's database as its start; sign-off
+  takes a start of the same bytes as the final layout for the layout itself, so the tile's start is the
+  base's DEF, with which frozen passes.
+- `make check-spares` passes with the patch's list of used spares (13 used, the rest against the plan).
+- Flat timing over the hierarchy on patch-1: func SS setup +5.3 ps, as in release-7. The path that sets it
+  is act_valid into u_distributor.beat_q[1]: the port's 420 ps budget counted from the mean clock arrival
+  at the tile registers (573.3 ps at SS) against the top register's 483 ps, through the hold delay cell
+  hold25906 (HB4xp67, 119.6 ps) that the ECO put there for hold (release-7's report, read again on
+  patch-1).
+
+Not yet done for release 1.3: the top bench's cases for CREDIT_STALL (written from the specification,
+seen failing on release 1.2's RTL and netlist), their gate-level run on the patched netlist, the
+function checks with them, the own checks on the patched layout in full, `make integration-power`, and
+release-8 (`make release` in a fresh clone). The targets table below still gives release 1.2's figures.
+
 ## Release 1.2
 
 Release 1.2 is commit 8409ba1 (tag `release-1.2`). It makes the layout ready for a metal-only fix and
@@ -229,19 +275,29 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 
 ### Open
 
+- Release 1.3:
+  - Release-8 has not run. The top bench's CREDIT_STALL cases and their runs, the own checks on the
+    patched layout and `make integration-power` are listed above as not yet done.
+  - The patch's router also rewired 17 nets beside the 24 it changed, five clock nets among them, and
+    reached M6 and M7; a re-spin of release 1.2 needs 13 masks (M1 to M7, V1 to V6).
+  - After the fix the sequencer cluster has no inverter and no AOI22 left and the crossing cluster no
+    plain flop, so a second status bit of this kind needs another map (review row E-23).
+  - The synchronizer flops have no reset, so STATUS bit 4 is unknown after power-up until both clocks
+    have run with rst_core_n low (E-18); no X-propagating gate-level run covers it.
 - Release 1.2:
   - The spares' capacity is limited by kind: a per-lane fix of a 2:1 select takes 6 of the tile's 16 AO22,
     a status bit read over APB takes 3 flops and 8 gates over two clusters and two clocks, the top holds 6
     spare flops on pclk, the asynchronous-reset spare serves alone only as a plain flop, and the weight
     bands are outside the reach rule (review rows E-1, E-4, E-9, E-13). No metal-only fix has been made
     with them yet.
-  - `check-spares` traces each spare flop's clock through buffers and inverters rather than timing it,
-    and fails on any spare that a fix has used; it has no list of used spares yet.
+  - `check-spares` traces each spare flop's clock through buffers and inverters rather than timing it.
+    It now takes a list of used spares (release 1.3).
   - `check-views-top` now needs 21 flat sessions (about 4 minutes and 7 GB each, three at a time) and
     the view sessions about 18 minutes each, side by side (release-7); at 5 fF its reference is the
     same bytes as the views' own figures.
-  - Flat setup over the hierarchy is +5.3 ps at SS in release-7 (sign-off's top alone: +26.8 ps); which
-    path sets it was not read.
+  - Flat setup over the hierarchy is +5.3 ps at SS in release-7 (sign-off's top alone: +26.8 ps), set by
+    act_valid into u_distributor.beat_q[1] through a hold delay cell, with the port's budget counted
+    from the tile registers' clock (release 1.3 section).
   - The top's clock tree builder can leave a lone register at the far end of a long leaf: in top-route-12
     g_pair[1]'s command stage act_write_out[0] sits 65 µm from its leaf's driver, at 50.4 ps of slew at
     SS. Under the ECO's clock slew bar (55 ps at SS) nothing is done; over it, as in top-route-11, the
@@ -306,13 +362,14 @@ time.
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, the targets check (and its failure on a damaged copy), `signoff run --early` on both levels, the four-state reset, spine bound and clock gate checks with their damaged inputs |
 | `make tile` | the tile from RTL to GDS, LEF and SS, FF and TT Liberty (the Liberty from flat timing, `make tile-views`) |
-| `make top` | the top from RTL through placement, clock tree, routing, route repair, the two-round ECO, fill and GDS, with the tile's views |
+| `make base` | release 1.2 built from its commit (8409ba1) in `build/base`, with its kit linked and its tile copied into the build folder; run it first in a new build folder |
+| `make top` | the top of release 1.3: the base's stages through fill, the patch stage (STATUS.CREDIT_STALL from spares), the final stage and GDS |
 | `make signoff` | both levels from the checkout, `signoff run --record` at each level, `make handoff`, and every own check; fails unless both levels say SIGNOFF PASS, the hand-off writes its manifest and every own check passes |
-| `make release` | `make signoff`, then `signoff run --release` at both levels, each in its own folder under `build/signoff_release`, while the own checks run; fails unless all four runs say SIGNOFF PASS and every own check passes |
-| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, the spare cells of both levels against their plan (`check-spares`), and each on a damaged input (`check-views-damaged`, `check-views-load-damaged`, `check-views-tile-damaged`, `check-spares-damaged` among them) |
+| `make release` | `make base`, `make signoff`, then `signoff run --release` at both levels, each in its own folder under `build/signoff_release`, while the own checks run; fails unless all four runs say SIGNOFF PASS and every own check passes |
+| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, the spare cells of both levels against their plan and the patch's list of used spares (`check-spares`), the rebuilt base against release 1.2's digests (`check-base`), and each on a damaged input (`check-views-damaged`, `check-views-load-damaged`, `check-views-tile-damaged`, `check-spares-damaged`, `check-spares-used-damaged`, `check-base-damaged`, `check-patch-layers-damaged` among them) |
 | `make top-views` | the top's abstract and its early and late Liberty views at SS, FF and TT from flat timing of both levels, the three corners side by side (`VIEW_JOBS`, 3) |
 | `make integration-power` | the project's own power of the workload's steady window at SS, TT and FF (`runs/power_corners.csv`) |
-| `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, Liberty with leakage (the top's early and late at SS, FF and TT), netlist, SPEF, the SDC of each mode, the spare cells of each level (`lutmm_spares.tsv`, `lutmm_tile_spares.tsv`, written only when `check-spares` passes), the power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
+| `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, Liberty with leakage (the top's early and late at SS, FF and TT), netlist, SPEF, the SDC of each mode, the spare cells of each level with the used ones marked (`lutmm_spares.tsv`, `lutmm_tile_spares.tsv`, written only when `check-spares` passes), the patch's used spares, rerouted nets and changed layers (`lutmm_patch_used.tsv`, `lutmm_patch_nets.txt`, `lutmm_patch_layers.tsv`), the power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the
 integration notes (`integration.rst`) and the review table (`design_review.rst`). Run records are in
