@@ -185,3 +185,41 @@ flop is the clear term, from the core reset register through the reset tree and 
 D net, with 225.6 ps of slack. The first synchronizer stage has setup under the crossing's 833 ps
 maximum delay and no hold check. No hold fix was needed, so no spare buffer was used. The top's worst
 slacks at its final stage are those of the base, +26.84 ps setup and +5.31 ps hold.
+
+Flat timing over the hierarchy
+------------------------------
+
+``make check-flat-timing-top`` on patch-1 (PASS, 4 of 4 sessions) gives what release-7 gave: func SS setup
++5.3 ps and hold +19.1 ps, func FF setup +170.4 ps and hold +2.3 ps, shift met at SS and FF. The patch
+moves neither margin.
+
+The setup figure is set by the input port act_valid into u_distributor.beat_q[1] at SS (release-7's
+report and patch-1's alike). The port's 420 ps budget counts from the mean clock arrival at the tiles'
+registers, 573.3 ps at SS in this session, while the capturing register sits on the top's own tree at
+483 ps, and the path runs through hold25906 (HB4xp67, 119.6 ps), a delay cell that the ECO put there for
+hold::
+
+    573.3   g_tile[5].u_tile/g_lane[2].u_lane.lookup[53]$_DFF_P_/CLK (the reference)
+    420.0   993.3 v input external delay
+    119.6  1195.4 v hold25906/Y (HB4xp67_ASAP7_75t_R)
+           1268.2   data arrival time
+           1273.5   data required time (capture at 1316.1, less 25.0 uncertainty and 17.6 setup)
+              5.3   slack (MET)
+
+The hold figure, +2.3 ps at FF, is the tile's own: a scan stitch from u_table.bank_entries[2092] (QN)
+into bank_entries[772] (SI) in each tile, two registers behind different clock gates of the table, 43.5
+ps of reconvergence pessimism removed. It is the tile's sign-off hold of +2.3 ps, and the tile is the
+base's.
+
+A rebuild from a fresh clone
+----------------------------
+
+A fresh clone of commit 0bcf4af, with ``build`` linked to an empty folder, ran ``make base THREADS=8`` and
+then ``make top check-base THREADS=8`` (00:07:13 to 01:38:46 UTC on 2026-12-28). The base took 83 minutes
+(the tile's GDS at 00:44:56, the top's at 01:29:58), the patch, final and GDS stages 9 minutes. The
+patched top's final database, GDS, netlist, DEF and used list are the same bytes as patch-1's, and its
+SPEF differs in the date line only. check-base failed on one file: the record listed the tile abstract's
+FF view, which only an own check builds and which the base therefore lacks. The record no longer lists
+it, and the clone's base then passed, 15 of 15 files the same bytes as release-7's. In the clone the top's
+flow wrote the tile abstract again, since its stage hash holds the base's absolute path; the LEF,
+SS view and latency it wrote are the same bytes as the base's.
