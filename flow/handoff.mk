@@ -5,8 +5,8 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 # Runs that the manifest names: the build's own, unless a release run names itself
-HANDOFF_TOP_RUN ?= top-route-10
-HANDOFF_TILE_RUN ?= tile-l6-route-repair
+HANDOFF_TOP_RUN ?= patch-1
+HANDOFF_TILE_RUN ?= tile-spares-2
 READBACK_THREADS ?= 2
 
 # The top's early and late views, a flat session a corner: corner, suffix
