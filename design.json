@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=cases",
       "+test=gaps +seed=1",
-      "+test=credits",
+      "+test=credits,stall",
       "+test=rate",
       "+test=registers",
       "+test=config",

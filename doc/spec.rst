@@ -1183,7 +1183,8 @@ each bench has a run that replays the reference model's files. The sustained 1-b
 Bench runs
 ----------
 
-Each run of a bench is selected by its ``+test`` argument.
+Each run of a bench is selected by its ``+test`` argument. A list such as ``+test=credits,stall`` runs its
+tests in turn in one simulation, which keeps the top bench within the twelve runs that sign-off takes.
 
 .. list-table::
    :header-rows: 1
@@ -1222,6 +1223,11 @@ Each run of a bench is selected by its ``+test`` argument.
    * - top
      - ``credits``
      - credit limits of 0 and 1, late credits, excess credits and CREDIT_ERR
+   * - top
+     - ``stall``
+     - CREDIT_STALL: limits of 0, 1 and 5, waits for a beat or the bank, a credit in the plane's first cycle,
+       a one-cycle stall swept across the core's clear and a first plane swept across a load, a stall with
+       LOAD pending, reads around the bit's set and clear, each reset alone in mid-stall
    * - top
      - ``rate``
      - the result rate one pass below |p_min| passes per vector and at it

@@ -34,6 +34,7 @@ module lutmm_tb;
   localparam int CLEAR_PENDING = 1;
   localparam int CREDIT_ERR = 2;
   localparam int IDLE = 3;
+  localparam int CREDIT_STALL = 4;
 
   typedef logic [BEAT_W-1:0] beat_t;
   typedef logic [RESULT_BUS_W-1:0] result_t;
@@ -45,6 +46,7 @@ module lutmm_tb;
   logic clk_core = 1'b0;
   logic pclk = 1'b0;
   realtime core_rise_time = -1.0;
+  realtime core_period_seen = 0.0;
   realtime pclk_rise_time = -1.0;
 
   initial begin
@@ -52,6 +54,7 @@ module lutmm_tb;
     forever begin
       #(period_ns / 2.0);
       clk_core = ~clk_core;
+      if (clk_core && core_rise_time >= 0.0) core_period_seen = $realtime - core_rise_time;
       if (clk_core) core_rise_time = $realtime;
     end
   end
@@ -170,6 +173,7 @@ module lutmm_tb;
   int core_edge = 0;
   int pclk_count = 0;
   int access_edge = 0;
+  realtime access_time = 0.0;
   int errors = 0;
   bit checks_on = 1'b0;
 
@@ -263,6 +267,8 @@ module lutmm_tb;
   int credit_delay_high = 1;
   bit credit_hold = 1'b0;
   int extra_credits = 0;
+  bit credit_pulse = 1'b0;
+  int last_credit_edge = -1;
   bit credit_early = 1'b0;
   bit capture_mode = 1'b0;
 
@@ -545,6 +551,13 @@ module lutmm_tb;
     end else if (extra_credits > 0) begin
       res_credit = 1'b1;
       extra_credits--;
+    end else if (credit_pulse) begin
+      res_credit = 1'b1;
+      credit_pulse = 1'b0;
+      if (credit_due.size() > 0) begin
+        void'(credit_due.pop_front());
+        buffer_used--;
+      end
     end else if (credit_early) begin
       res_credit = 1'b1;
     end else if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= core_edge) begin
@@ -680,6 +693,7 @@ module lutmm_tb;
         act_accepted++;
         if (act_accepted % 64 == 0) act_vector_edge.push_back(core_edge);
       end
+      if (res_credit === 1'b1) last_credit_edge = core_edge;
     end
 
     if (core_edge >= max_cycles) begin
@@ -742,6 +756,7 @@ module lutmm_tb;
     read_data = prdata;
     error = pslverr;
     access_edge = pclk_count;
+    access_time = $realtime;
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
@@ -1063,8 +1078,9 @@ module lutmm_tb;
     wait_drain(4000);
 
     // Excess credit sets the sticky error
+    // The limit of 0 and the late credits above held first planes for lack of credit, so CREDIT_STALL is set.
     $display("credits: excess credit");
-    apb_check(REG_STATUS, 32'h8, "STATUS before the excess credit");
+    apb_check(REG_STATUS, 32'h18, "STATUS before the excess credit");
     extra_credits = 1;
     repeat (40) @(posedge clk_core);
     apb_read(REG_STATUS, status);
@@ -1552,10 +1568,11 @@ module lutmm_tb;
     percent_south = 100;
 
     // Core state in STATUS and RESULTS during a long core reset
+    // Each round's vector was ready about 20 cycles before its load raised the limit from 0, so CREDIT_STALL is set.
     $display("core reset: STATUS and RESULTS during a long core reset");
     extra_credits = 1;
     repeat (20) @(posedge pclk);
-    apb_check(REG_STATUS, 32'hC, "STATUS after an excess credit");
+    apb_check(REG_STATUS, 32'h1C, "STATUS after an excess credit");
     configure(1, 30, 20);
     queue_vector(1, 30, 0, 0, 30);
     repeat (40) @(posedge clk_core);
@@ -1743,8 +1760,764 @@ module lutmm_tb;
     end
   endtask
 
+  // Wait until just after a numbered clk_core edge ahead
+  // Stimulus set then is driven at the next falling edge and sampled at the edge after it.
+  task automatic after_edge(input int number);
+    #0.002;
+    if (number <= core_edge) begin
+      fail($sformatf("edge %0d is already past at edge %0d", number, core_edge));
+      return;
+    end
+    while (core_edge < number) begin
+      @(posedge clk_core);
+      #0.05;
+    end
+  endtask
+
+  // Wait for a number of results since the core reset
+  task automatic wait_results(input int count, input int limit);
+    int start;
+    start = core_edge;
+    while (results_since_reset < count) begin
+      @(posedge clk_core);
+      if (core_edge - start > limit) begin
+        fail($sformatf("%0d results after %0d cycles, %0d expected", results_since_reset, limit, count));
+        return;
+      end
+    end
+  endtask
+
+  // STATUS once its crossings have settled
+  task automatic check_status(input logic [31:0] expected, input string what);
+    repeat (4) @(posedge pclk);
+    apb_check(REG_STATUS, expected, what);
+  endtask
+
+  task automatic clear_errors();
+    apb_write(REG_CONTROL, 32'h2, 4'hF, 1'b0);
+    wait_status_clear(CLEAR_PENDING, 50);
+  endtask
+
+  // CREDIT_ERR and CREDIT_STALL alone, where IDLE depends on the place in the vector
+  task automatic check_errors(input bit error, input bit stall, input string what);
+    logic [31:0] status;
+    repeat (4) @(posedge pclk);
+    apb_read(REG_STATUS, status);
+    if (status[CREDIT_ERR] !== error || status[CREDIT_STALL] !== stall) begin
+      fail($sformatf("%s: CREDIT_ERR %b and CREDIT_STALL %b, expected %b and %b", what, status[CREDIT_ERR],
+                     status[CREDIT_STALL], error, stall));
+    end
+  endtask
+
+  // Offer the next held one-plane pass to both rows for edge beat_edge, and a credit for edge credit_edge
+  task automatic offer_pass(input int beat_edge, input int credit_edge);
+    if (credit_edge >= 0 && credit_edge < beat_edge) begin
+      after_edge(credit_edge - 1);
+      credit_pulse = 1'b1;
+    end
+    after_edge(beat_edge - 1);
+    release_passes(1, 1);
+    if (credit_edge == beat_edge) credit_pulse = 1'b1;
+  endtask
+
+  // Edges at which the rows took a pass, the credit came and its result came
+  task automatic check_pass(input int beat_edge, input int credit_edge, input int result_edge, input int results,
+                            input string what);
+    wait_results(results, 100);
+    if (north_accept_edge[$] != beat_edge || south_accept_edge[$] != beat_edge ||
+        (credit_edge >= 0 && last_credit_edge != credit_edge) || last_result_edge != result_edge) begin
+      fail($sformatf("%s: beats at edges %0d and %0d, credit at %0d, result at %0d, expected %0d, %0d and %0d", what,
+                     north_accept_edge[$], south_accept_edge[$], last_credit_edge, last_result_edge, beat_edge,
+                     credit_edge, result_edge));
+    end
+  endtask
+
+  // A CONTROL write placed against clk_core
+  // anchor_edge is the first clk_core edge after the write's access edge, at which its request changes. Events
+  // placed by edges from anchor_edge keep one alignment with the core's handling of the request, whatever the
+  // phase of the two clocks. Access edges within 30 ps of a clk_core edge are avoided.
+  logic [31:0] anchor_value;
+  realtime anchor_access;
+  int anchor_edge;
+  int anchor_seen;
+  bit anchor_done;
+
+  task automatic start_anchored(input logic [31:0] value);
+    realtime gap;
+    int edges;
+    anchor_value = value;
+    forever begin
+      @(posedge pclk);
+      #0.01;
+      anchor_access = pclk_rise_time + 2.0 * pclk_period_ns;
+      edges = int'($floor((anchor_access - core_rise_time) / core_period_seen)) + 1;
+      gap = core_rise_time + edges * core_period_seen - anchor_access;
+      if (gap > 0.03 && gap < core_period_seen - 0.03) break;
+    end
+    anchor_edge = core_edge + edges;
+    anchor_done = 1'b0;
+    anchor_seen = -1;
+    fork
+      begin
+        apb_write(REG_CONTROL, anchor_value, 4'hF, 1'b0);
+        anchor_done = 1'b1;
+      end
+      begin
+        #(anchor_access - $realtime + 0.001);
+        @(posedge clk_core);
+        #0.01;
+        anchor_seen = core_edge;
+      end
+    join_none
+  endtask
+
+  task automatic end_anchored();
+    wait (anchor_done && anchor_seen >= 0);
+    if (access_time < anchor_access - 0.001 || access_time > anchor_access + 0.001 || anchor_seen != anchor_edge) begin
+      fail($sformatf("CONTROL write at %0.3f ns with edge %0d after it, expected %0.3f ns and edge %0d", access_time,
+                     anchor_seen, anchor_access, anchor_edge));
+    end
+  endtask
+
+  // Back-to-back STATUS reads, each with the pclk edge that takes its data
+  realtime poll_edge[$];
+  logic [31:0] poll_data[$];
+  bit poll_on = 1'b0;
+  bit poll_running = 1'b0;
+  real lag_new_min;
+  real lag_old_max;
+
+  task automatic poll_status();
+    logic [31:0] data;
+    while (poll_on) begin
+      apb_read(REG_STATUS, data);
+      poll_edge.push_back(access_time - pclk_period_ns);
+      poll_data.push_back(data);
+    end
+    poll_running = 1'b0;
+  endtask
+
+  task automatic start_poll();
+    poll_edge.delete();
+    poll_data.delete();
+    poll_on = 1'b1;
+    poll_running = 1'b1;
+    fork
+      poll_status();
+    join_none
+  endtask
+
+  task automatic stop_poll();
+    poll_on = 1'b0;
+    wait (!poll_running);
+  endtask
+
+  // Reads around a change of CREDIT_STALL at a clk_core edge at event_time
+  // A read takes its data at the pclk edge that ends its setup phase. The bit crosses two to three pclk cycles
+  // late, so a read that takes its data within 2 cycles of the core edge returns the old value, and one 3 or
+  // more cycles after it the new value. A read 3 cycles after a core reset's first edge, in that reset, returns 0.
+  task automatic judge_poll(input realtime event_time, input bit old_value, input realtime reset_end,
+                            input string what);
+    real lag;
+    logic value;
+    foreach (poll_edge[i]) begin
+      lag = (poll_edge[i] - event_time) / pclk_period_ns;
+      value = poll_data[i][CREDIT_STALL];
+      if (lag <= 2.0 && value !== old_value) begin
+        fail($sformatf("%s: a read %0.2f pclk cycles after the core edge returned %b", what, lag, value));
+      end
+      if (lag >= 3.0 && value !== !old_value) begin
+        fail($sformatf("%s: a read %0.2f pclk cycles after the core edge returned %b", what, lag, value));
+      end
+      if (lag >= 3.0 && poll_edge[i] < reset_end && poll_data[i] !== 32'h0) begin
+        fail($sformatf("%s: STATUS %h in core reset, %0.2f pclk cycles after its first edge", what, poll_data[i], lag));
+      end
+      if (lag > 0.0 && value === !old_value && lag < lag_new_min) lag_new_min = lag;
+      if (lag > 0.0 && value === old_value && lag > lag_old_max) lag_old_max = lag;
+    end
+  endtask
+
+  task automatic report_lags(input string what);
+    $display("stall: %s read from %0.2f pclk cycles after its clk_core edge, the old value up to %0.2f", what,
+             lag_new_min, lag_old_max);
+    if (lag_new_min > 3.0 || lag_old_max < 1.0) begin
+      fail($sformatf("%s: no read between 1 and 3 pclk cycles after the core edge on one side", what));
+    end
+  endtask
+
+  // Bit 4 after a core reset
+  task automatic stall_reset_value();
+    $display("stall: STATUS after a core reset");
+    credit_delay = 1;
+    credit_delay_high = 1;
+    credit_hold = 1'b0;
+    core_reset(4);
+    repeat (8) @(posedge clk_core);
+    check_status(32'h8, "STATUS after a core reset");
+  endtask
+
+  // Limit 0: the first cycle in which a vector's first plane is ready sets the bit
+  task automatic stall_limit_zero();
+    $display("stall: limit 0, activations, then the north beat, then the south beat");
+    queue_vector(1, 1, 0, 0, 0);
+    while (act_queue.size() > 0) @(posedge clk_core);
+    repeat (10) @(posedge clk_core);
+    check_status(32'h8, "STATUS with a full bank and no weight beat at a limit of 0");
+    north_queue.push_back(north_held.pop_front());
+    repeat (30) @(posedge clk_core);
+    check_status(32'h8, "STATUS with the north beat alone at a limit of 0");
+    south_queue.push_back(south_held.pop_front());
+    held_passes = 0;
+    check_status(32'h18, "STATUS with the first plane ready at a limit of 0");
+
+    // A stall that outlasts the clear sets the bit again
+    clear_errors();
+    check_status(32'h18, "STATUS after CLEAR_ERR while the stall at a limit of 0 goes on");
+    if (results_since_reset != 0) fail("a pass issued at a limit of 0");
+
+    // A load ends the stall, and the bit stays until a clear
+    configure(1, 1, 1);
+    wait_drain(500);
+    check_status(32'h18, "STATUS after the stall at a limit of 0 ended");
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+
+    $display("stall: limit 0, weights waiting for the bank, then activations");
+    core_reset(4);
+    repeat (8) @(posedge clk_core);
+    queue_vector(1, 1, 0, 0, 0, 1'b1);
+    release_passes(1, 1);
+    repeat (60) @(posedge clk_core);
+    check_status(32'h8, "STATUS with weights waiting for the bank at a limit of 0");
+    release_held();
+    while (act_queue.size() > 0) @(posedge clk_core);
+    check_status(32'h18, "STATUS once the bank is full at a limit of 0");
+    configure(1, 1, 1);
+    wait_drain(500);
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+  endtask
+
+  // Limits of 1 and 5, the bit sticky, and clears
+  task automatic stall_at_limit();
+    int results;
+    $display("stall: limit 1");
+    configure(1, 4, 1);
+    credit_hold = 1'b1;
+    queue_vector(1, 4, 0, 0, 0);
+    results = results_since_reset + 1;
+    release_passes(1, 1);
+    wait_results(results, 100);
+    check_status(32'h0, "STATUS with one result outstanding at a limit of 1");
+    release_passes(1, 1);
+    check_status(32'h10, "STATUS with a first plane held at a limit of 1");
+
+    // Sticky after the stall ends
+    credit_hold = 1'b0;
+    release_held();
+    wait_drain(500);
+    /* verilator unroll_disable */
+    for (int read = 0; read < 4; read++) begin
+      repeat (50) @(posedge clk_core);
+      apb_check(REG_STATUS, 32'h18, "STATUS after the stall at a limit of 1 ended");
+    end
+
+    // A CONTROL write without byte 0 clears nothing
+    apb_write(REG_CONTROL, 32'h2, 4'h2, 1'b0);
+    check_status(32'h18, "STATUS after a CLEAR_ERR write with pstrb[0] = 0");
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+
+    // The later planes of the fifth pass issue at the limit without setting the bit
+    $display("stall: limit 5 at B = 3");
+    configure(3, 8, 5);
+    credit_hold = 1'b1;
+    queue_vector(3, 8, 0, 0, 0);
+    results = results_since_reset + 5;
+    release_passes(5, 3);
+    wait_results(results, 300);
+    check_status(32'h0, "STATUS with five results outstanding at a limit of 5");
+    release_passes(1, 3);
+    check_status(32'h10, "STATUS with the sixth first plane held at a limit of 5");
+    if (buffer_used != 5) fail($sformatf("%0d results outstanding at a limit of 5", buffer_used));
+    credit_hold = 1'b0;
+    release_held();
+    wait_drain(1000);
+    check_status(32'h18, "STATUS after the stall at a limit of 5 ended");
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+  endtask
+
+  // Waits for a beat or for the bank at the limit
+  task automatic stall_waits();
+    int results;
+    $display("stall: the north beat alone at the limit, then a credit, then the south beat");
+    configure(1, 2, 1);
+    credit_hold = 1'b1;
+    queue_vector(1, 2, 0, 0, 0);
+    results = results_since_reset + 1;
+    release_passes(1, 1);
+    wait_results(results, 100);
+    north_queue.push_back(north_held.pop_front());
+    repeat (60) @(posedge clk_core);
+    check_status(32'h0, "STATUS with the north beat alone at the limit");
+    credit_pulse = 1'b1;
+    repeat (10) @(posedge clk_core);
+    south_queue.push_back(south_held.pop_front());
+    held_passes = 0;
+    credit_hold = 1'b0;
+    wait_drain(500);
+    check_status(32'h8, "STATUS after the south beat came");
+
+    $display("stall: weights waiting for the bank at the limit, then a credit, then the activations");
+    configure(1, 1, 1);
+    credit_hold = 1'b1;
+    results = results_since_reset + 1;
+    queue_vector(1, 1, 0, 0, 1);
+    wait_results(results, 200);
+    queue_vector(1, 1, 0, 0, 0, 1'b1);
+    release_passes(1, 1);
+    repeat (60) @(posedge clk_core);
+    check_status(32'h0, "STATUS with weights waiting for the bank and a credit");
+    credit_pulse = 1'b1;
+    repeat (10) @(posedge clk_core);
+    credit_hold = 1'b0;
+    release_held();
+    wait_drain(500);
+    check_status(32'h8, "STATUS after the bank filled");
+  endtask
+
+  // A credit in the one cycle in which a first plane could wait
+  // Beats taken at edge w make the first plane ready in the cycle that ends at edge w + 2, and a credit sampled at
+  // edge e reaches the sequencer in the cycle that ends at edge e + 3.
+  task automatic stall_credit_cycle();
+    int taken;
+    int results;
+    $display("stall: a credit in the first cycle of a first plane at the limit, then one cycle later");
+    configure(1, 3, 1);
+    credit_hold = 1'b1;
+    queue_vector(1, 3, 0, 0, 0);
+    results = results_since_reset + 1;
+    release_passes(1, 1);
+    wait_results(results, 100);
+    repeat (4) @(posedge clk_core);
+
+    // The credit opens the issue in the plane's first cycle
+    taken = core_edge + 4;
+    results = results_since_reset + 1;
+    offer_pass(taken + 1, taken);
+    check_pass(taken + 1, taken, taken + 17, results, "pass opened by a credit in its first cycle");
+    check_status(32'h0, "STATUS after a credit opened the issue in the first plane's first cycle");
+
+    // One cycle held for lack of credit
+    taken = core_edge + 4;
+    results = results_since_reset + 1;
+    offer_pass(taken, taken);
+    check_pass(taken, taken, taken + 17, results, "pass held for one cycle");
+    check_status(32'h10, "STATUS after a first plane was held for one cycle");
+    clear_errors();
+    check_status(32'h0, "STATUS after CLEAR_ERR");
+    credit_hold = 1'b0;
+    wait_drain(500);
+    check_status(32'h8, "STATUS after the vector");
+  endtask
+
+  // A one-cycle stall and an excess credit swept across the cycle of the core's clear
+  // The clear's cycle is not seen at the ports. CREDIT_ERR, for which the specification gives the same rule, marks
+  // it: at each offset the excess credit and the one stall cycle fall in the same clk_core cycle, counted from the
+  // CLEAR_ERR write, so the two bits must survive the clear at the same offsets.
+  task automatic stall_clear_cycle();
+    logic [31:0] status;
+    int taken;
+    int results;
+    int error_kept[8];
+    int stall_kept[8];
+    int kept;
+    $display("stall: a one-cycle stall and an excess credit at offsets 0 to 7 from a CLEAR_ERR write");
+    configure(1, 16, 1);
+    credit_hold = 1'b1;
+    queue_vector(1, 16, 0, 0, 0);
+    kept = 0;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 8; offset++) begin
+      // Excess credit at the sequencer in the cycle that ends at edge anchor_edge + offset
+      start_anchored(32'h2);
+      after_edge(anchor_edge + offset - 4);
+      extra_credits = 1;
+      end_anchored();
+      wait_status_clear(CLEAR_PENDING, 50);
+      apb_read(REG_STATUS, status);
+      error_kept[offset] = int'(status[CREDIT_ERR]);
+      if (status[CREDIT_STALL] !== 1'b0) fail("CREDIT_STALL set by an excess credit");
+      clear_errors();
+      check_errors(1'b0, 1'b0, "after a second CLEAR_ERR");
+
+      // One pass outstanding at the limit
+      results = results_since_reset + 1;
+      release_passes(1, 1);
+      wait_results(results, 100);
+
+      // First plane held in the cycle that ends at edge anchor_edge + offset only
+      start_anchored(32'h2);
+      taken = anchor_edge + offset - 2;
+      results = results_since_reset + 1;
+      offer_pass(taken, taken);
+      end_anchored();
+      check_pass(taken, taken, taken + 17, results, "one-cycle stall");
+      wait_status_clear(CLEAR_PENDING, 50);
+      apb_read(REG_STATUS, status);
+      stall_kept[offset] = int'(status[CREDIT_STALL]);
+      clear_errors();
+      check_errors(1'b0, 1'b0, "after a second CLEAR_ERR, the stall over");
+      $display("stall: offset %0d: CREDIT_ERR %0d and CREDIT_STALL %0d after the clear", offset, error_kept[offset],
+               stall_kept[offset]);
+      if (error_kept[offset] != stall_kept[offset]) begin
+        fail($sformatf("offset %0d: CREDIT_ERR %0d but CREDIT_STALL %0d after a clear in the same cycle", offset,
+                       error_kept[offset], stall_kept[offset]));
+      end
+      kept += error_kept[offset];
+
+      // Return the held credit
+      credit_pulse = 1'b1;
+      repeat (8) @(posedge clk_core);
+    end
+    if (kept == 0 || kept == 8) fail("the sweep did not cross the cycle of the core's clear");
+    credit_hold = 1'b0;
+    wait_drain(500);
+  endtask
+
+  // Limit 0 with the first plane ready swept across the cycle of a load
+  // The load takes its cycle and the plane issues in the next one. An issue three cycles after the beats shows a
+  // plane first ready in the load's cycle, which must not set the bit.
+  task automatic stall_load_cycle();
+    logic [31:0] status;
+    int taken;
+    int issue;
+    int spacing;
+    int load_offset;
+    int seen[3];
+    $display("stall: limit 0 with the first plane ready at offsets 0 to 11 from a LOAD write");
+    apb_write(REG_BITS, 32'h1, 4'hF, 1'b0);
+    apb_write(REG_PASSES, 32'h1, 4'hF, 1'b0);
+    apb_write(REG_CREDITS, 32'h1, 4'hF, 1'b0);
+    seen = '{0, 0, 0};
+    load_offset = -1;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 12; offset++) begin
+      core_reset(4);
+      repeat (8) @(posedge clk_core);
+      queue_vector(1, 1, 0, 0, 0);
+      while (act_queue.size() > 0) @(posedge clk_core);
+      repeat (4) @(posedge clk_core);
+
+      // First plane ready in the cycle that ends at edge anchor_edge + offset
+      start_anchored(32'h1);
+      taken = anchor_edge + offset - 2;
+      offer_pass(taken, -1);
+      end_anchored();
+      wait_status_clear(LOAD_PENDING, 50);
+      wait_results(1, 200);
+      check_pass(taken, -1, last_result_edge, 1, "pass at the load");
+      issue = last_result_edge - 14;
+      spacing = issue - taken;
+      repeat (4) @(posedge pclk);
+      apb_read(REG_STATUS, status);
+      $display("stall: offset %0d: issue %0d cycles after the beats, CREDIT_STALL %b", offset, spacing,
+               status[CREDIT_STALL]);
+      if (spacing < 2) begin
+        fail($sformatf("offset %0d: issue %0d cycles after the beats", offset, spacing));
+      end else if (spacing == 2) begin
+        seen[0]++;
+        if (status[CREDIT_STALL] !== 1'b0) fail("CREDIT_STALL set by a plane ready after the load");
+      end else if (spacing == 3) begin
+        seen[1]++;
+        if (status[CREDIT_STALL] !== 1'b0) fail("CREDIT_STALL set by the load's own cycle");
+      end else begin
+        seen[2]++;
+        if (status[CREDIT_STALL] !== 1'b1) fail("cycles held at a limit of 0 before the load left CREDIT_STALL clear");
+      end
+
+      // The load's cycle, the one before the issue, keeps its place against the write
+      if (spacing >= 3 && load_offset < 0) load_offset = issue - 1 - anchor_edge;
+      if (spacing >= 3 && issue - 1 - anchor_edge != load_offset) begin
+        fail($sformatf("offset %0d: load at edge %0d after the write, %0d before", offset, issue - 1 - anchor_edge,
+                       load_offset));
+      end
+      wait_drain(500);
+    end
+    $display("stall: the plane was first ready after the load %0d times, in its cycle %0d times, before it %0d times",
+             seen[0], seen[1], seen[2]);
+    if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0) fail("the sweep did not reach each side of the load's cycle");
+  endtask
+
+  // A stall with a result outstanding while LOAD is pending
+  task automatic stall_pending_load();
+    int results;
+    $display("stall: a stall with a result outstanding while LOAD is pending");
+    configure(1, 4, 1);
+    credit_hold = 1'b1;
+    queue_vector(1, 4, 0, 0, 0);
+    results = results_since_reset + 1;
+    release_passes(2, 1);
+    wait_results(results, 100);
+    check_status(32'h10, "STATUS with a first plane held at a limit of 1");
+    apb_write(REG_CREDITS, 32'h2, 4'hF, 1'b0);
+    apb_write(REG_CONTROL, 32'h1, 4'hF, 1'b0);
+    /* verilator unroll_disable */
+    for (int read = 0; read < 4; read++) begin
+      repeat (40) @(posedge clk_core);
+      apb_check(REG_STATUS, 32'h11, "STATUS while the stall holds a pending LOAD");
+    end
+    clear_errors();
+    check_status(32'h11, "STATUS after CLEAR_ERR during the stall with LOAD pending");
+
+    // The load follows the vector once every credit is back
+    credit_hold = 1'b0;
+    release_held();
+    wait_drain(500);
+    wait_status_clear(LOAD_PENDING, 100);
+    core_credits = 2;
+    credit_check_limit = 2;
+    check_status(32'h18, "STATUS after the load");
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+
+    // The loaded limit holds two results
+    credit_hold = 1'b1;
+    queue_vector(1, 4, 0, 0, 4);
+    repeat (150) @(posedge clk_core);
+    if (buffer_used != 2) fail($sformatf("%0d results outstanding at the loaded limit of 2", buffer_used));
+    check_status(32'h10, "STATUS with a first plane held at the loaded limit of 2");
+    credit_hold = 1'b0;
+    wait_drain(500);
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+  endtask
+
+  // Reads around the set of the bit by a one-cycle stall, at 18 phases against the reads
+  task automatic stall_crossing();
+    int taken;
+    int results;
+    realtime set_time;
+    $display("stall: reads around the set of the bit at 18 phases");
+    configure(1, 19, 1);
+    credit_hold = 1'b1;
+    queue_vector(1, 19, 0, 0, 0);
+    results = results_since_reset + 1;
+    release_passes(1, 1);
+    wait_results(results, 100);
+    lag_new_min = 10.0;
+    lag_old_max = -10.0;
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < 18; phase++) begin
+      start_poll();
+      repeat (8 + phase) @(posedge clk_core);
+      taken = core_edge + 3;
+      results = results_since_reset + 1;
+      offer_pass(taken, taken);
+      after_edge(taken + 2);
+      set_time = core_rise_time;
+      repeat (36) @(posedge clk_core);
+      stop_poll();
+      check_pass(taken, taken, taken + 17, results, "one-cycle stall");
+      judge_poll(set_time, 1'b0, 0.0, "set of CREDIT_STALL");
+      clear_errors();
+      check_status(32'h0, "STATUS after CLEAR_ERR");
+    end
+    report_lags("the set bit was");
+    credit_hold = 1'b0;
+    release_held();
+    wait_drain(500);
+  endtask
+
+  // Core reset in mid-stall, at 6 phases against the reads, and the bit after it
+  task automatic stall_core_reset();
+    realtime clear_time;
+    realtime reset_end;
+    $display("stall: reads around a core reset in mid-stall at 6 phases");
+    lag_new_min = 10.0;
+    lag_old_max = -10.0;
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < 6; phase++) begin
+      core_reset(4);
+      repeat (8) @(posedge clk_core);
+      queue_vector(1, 1, 0, 0, 1);
+      while (act_queue.size() > 0) @(posedge clk_core);
+      check_status(32'h18, "STATUS with a first plane held at a limit of 0");
+      start_poll();
+      repeat (10 + 3 * phase) @(posedge clk_core);
+      clear_time = 0.0;
+      fork
+        core_reset(36);
+        begin
+          wait (rst_core_n === 1'b0);
+          @(posedge clk_core);
+          #0.01;
+          clear_time = core_rise_time;
+        end
+      join
+      reset_end = $realtime;
+      repeat (12) @(posedge clk_core);
+      stop_poll();
+      judge_poll(clear_time, 1'b1, reset_end, "clear of CREDIT_STALL by the core reset");
+      check_status(32'h8, "STATUS after a core reset in mid-stall");
+    end
+    report_lags("the cleared bit was");
+
+    // The limit is 0 again after the reset
+    $display("stall: traffic after the core reset");
+    queue_vector(1, 2, 0, 0, 2);
+    while (act_queue.size() > 0) @(posedge clk_core);
+    check_status(32'h18, "STATUS with a first plane ready after the core reset");
+    if (results_since_reset != 0) fail("a pass issued after the core reset before a load");
+    configure(1, 2, 1);
+    wait_drain(500);
+    check_status(32'h18, "STATUS after the load");
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+  endtask
+
+  // APB reset in mid-stall and with the bit set alone
+  task automatic stall_apb_reset();
+    logic [31:0] data;
+    logic error;
+    int results;
+    $display("stall: APB reset in mid-stall");
+    configure(1, 3, 1);
+    credit_hold = 1'b1;
+    queue_vector(1, 3, 0, 0, 0);
+    results = results_since_reset + 1;
+    release_passes(2, 1);
+    wait_results(results, 100);
+    check_status(32'h10, "STATUS with a first plane held before the APB reset");
+    apb_reset(4);
+    apb_access(1'b0, REG_STATUS, 32'h0, 4'h0, data, error);
+    if (data !== 32'h10 || error !== 1'b0) begin
+      fail($sformatf("first read after the APB reset in mid-stall: STATUS %h pslverr %b, expected 10 and 0", data,
+                     error));
+    end
+    credit_hold = 1'b0;
+    release_held();
+    wait_drain(500);
+    check_status(32'h18, "STATUS after the stall ended");
+
+    $display("stall: APB reset with the bit set and no stall");
+    apb_reset(4);
+    apb_access(1'b0, REG_STATUS, 32'h0, 4'h0, data, error);
+    if (data !== 32'h18 || error !== 1'b0) begin
+      fail($sformatf("first read after the APB reset: STATUS %h pslverr %b, expected 18 and 0", data, error));
+    end
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+  endtask
+
+  task automatic run_stall();
+    stall_reset_value();
+    stall_limit_zero();
+    stall_at_limit();
+    stall_waits();
+    stall_credit_cycle();
+    stall_clear_cycle();
+    stall_load_cycle();
+    stall_pending_load();
+    stall_crossing();
+    stall_core_reset();
+    stall_apb_reset();
+    $display("stall: every case ran");
+  endtask
+
+  // Tests, each in a process of its own
+  // Inlined into one process, the tests made its one function take over ten minutes to compile.
+  string test_names[12] = '{"workload", "cases", "gaps", "credits", "rate", "registers", "config", "switch",
+                            "core_reset", "apb_reset", "resets", "stall"};
+  int test_requested = -1;
+
+  initial forever begin
+    wait (test_requested == 0);
+    run_workload();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 1);
+    run_cases();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 2);
+    run_gaps();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 3);
+    run_credits();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 4);
+    run_rate();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 5);
+    run_registers();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 6);
+    run_config();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 7);
+    run_switch();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 8);
+    run_core_reset();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 9);
+    run_apb_reset();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 10);
+    run_resets();
+    test_requested = -1;
+  end
+
+  initial forever begin
+    wait (test_requested == 11);
+    run_stall();
+    test_requested = -1;
+  end
+
+  task automatic run_test(input string name);
+    foreach (test_names[i]) begin
+      if (name == test_names[i]) begin
+        test_requested = i;
+        wait (test_requested < 0);
+        return;
+      end
+    end
+    fail($sformatf("unknown test %s", name));
+  endtask
+
   // Run
   initial begin
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("passes=%d", workload_passes));
@@ -1765,18 +2538,14 @@ module lutmm_tb;
     repeat (8) @(posedge pclk);
     checks_on = 1'b1;
 
-    if (test_name == "workload") run_workload();
-    else if (test_name == "cases") run_cases();
-    else if (test_name == "gaps") run_gaps();
-    else if (test_name == "credits") run_credits();
-    else if (test_name == "rate") run_rate();
-    else if (test_name == "registers") run_registers();
-    else if (test_name == "config") run_config();
-    else if (test_name == "switch") run_switch();
-    else if (test_name == "core_reset") run_core_reset();
-    else if (test_name == "apb_reset") run_apb_reset();
-    else if (test_name == "resets") run_resets();
-    else fail($sformatf("unknown test %s", test_name));
+    // Run each test of a comma-separated list in turn
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == 8'h2C) begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
 
     // Final counts
     repeat (20) @(posedge clk_core);
