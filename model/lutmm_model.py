@@ -205,11 +205,122 @@ def self_test(count=40, seed=1):
     return checked
 
 
+class CreditCounter:
+    """The sequencer's credit count with CREDIT_ERR and CREDIT_STALL, one clk_core cycle a step."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        # Core copies and status after a core reset
+        self.limit = 0
+        self.count = 0
+        self.credit_error = False
+        self.credit_stall = False
+
+    def step(self, ready=False, credit=False, load=None, clear=False, reset=False):
+        """Return True when a first plane issues in this cycle.
+
+        ready: a first plane has a beat on both rows and a full bank. credit: a credit reaches the sequencer.
+        load: the limit that a configuration load takes in this cycle, else None. clear: the core's clear.
+        """
+        if reset:
+            self.reset()
+            return False
+
+        # A credit opens the issue in its own cycle; one with nothing outstanding is dropped
+        # A dropped credit opens nothing, so at a limit of 0 its cycle still holds a ready plane for lack of credit.
+        excess = credit and self.count == 0
+        count = self.count - (credit and not excess)
+        issue = ready and load is None and count < self.limit
+        stall = ready and load is None and not issue
+        self.count = count + issue
+
+        # The load waits for an idle sequencer, and its limit applies from the next cycle
+        if load is not None:
+            if count != 0:
+                raise ValueError("a load with results outstanding")
+            self.limit = load
+
+        # A set in the clear's cycle wins
+        self.credit_error = self.credit_error and not clear or excess
+        self.credit_stall = self.credit_stall and not clear or stall
+        return issue
+
+
+def credit_self_test(counter_type=CreditCounter):
+    """Run the credit cases of the interface specification, cycle by cycle."""
+    checked = 0
+
+    def expect(counter, issue, issued, stall, error=False, count=None):
+        # issue, stall, error and count are expected; issued is what the step returned
+        nonlocal checked
+        state = (issued, counter.credit_stall, counter.credit_error)
+        if state != (issue, stall, error) or (count is not None and counter.count != count):
+            raise AssertionError(f"case {checked}: issue, stall, error {state}, count {counter.count}, "
+                                 f"expected {(issue, stall, error)}, count {count}")
+        checked += 1
+
+    # Limit 0 after a core reset
+    counter = counter_type()
+    expect(counter, False, counter.step(), False)
+    expect(counter, False, counter.step(ready=True), True)
+    expect(counter, False, counter.step(ready=True, clear=True), True)
+    expect(counter, False, counter.step(clear=True), False)
+
+    # The load's cycle neither issues nor sets the bit, and its limit opens the next cycle
+    expect(counter, False, counter.step(ready=True, load=1), False)
+    expect(counter, True, counter.step(ready=True), False, count=1)
+
+    # At the limit: a stall, a credit in the first ready cycle, a credit and an issue together
+    expect(counter, False, counter.step(ready=True), True, count=1)
+    expect(counter, True, counter.step(ready=True, credit=True), True, count=1)
+    expect(counter, False, counter.step(clear=True), False)
+    expect(counter, True, counter.step(ready=True, credit=True), False, count=1)
+
+    # A stall in the clear's cycle keeps the bit, and the bit waits for the next clear
+    expect(counter, False, counter.step(ready=True, clear=True), True)
+    expect(counter, True, counter.step(ready=True, credit=True), True)
+    expect(counter, True, counter.step(ready=True, credit=True), True)
+    expect(counter, False, counter.step(clear=True), False)
+
+    # An excess credit in the clear's cycle keeps CREDIT_ERR, and a core reset clears both bits
+    expect(counter, False, counter.step(credit=True), False, count=0)
+    expect(counter, False, counter.step(credit=True, clear=True), False, error=True, count=0)
+    expect(counter, True, counter.step(ready=True), False, error=True, count=1)
+    expect(counter, False, counter.step(ready=True), True, error=True)
+    expect(counter, False, counter.step(ready=True, reset=True), False, count=0)
+    if counter.limit != 0:
+        raise AssertionError("the limit after a core reset is not 0")
+    return checked
+
+
+class ClearWins(CreditCounter):
+    """A counter whose clear wins over a stall in its cycle, which the credit cases must reject."""
+
+    def step(self, ready=False, credit=False, load=None, clear=False, reset=False):
+        issue = super().step(ready, credit, load, clear, reset)
+        self.credit_stall = self.credit_stall and not clear
+        return issue
+
+
 def main():
     # Check the two forms against each other
     print("model: checking lookup form against direct form")
     checked = self_test()
     print(f"model: {checked} passes agree")
+
+    # Credit count and status bits
+    print("model: checking the credit cases")
+    checked = credit_self_test()
+    print(f"model: {checked} credit cases agree")
+    try:
+        credit_self_test(ClearWins)
+    except AssertionError as error:
+        print(f"model: a clear that wins over a stall in its cycle is detected ({error})")
+    else:
+        print("model: a clear that wins over a stall in its cycle went unseen")
+        return 1
 
     # Show that the check fails on a wrong table
     original = build_tables
