@@ -161,4 +161,5 @@ include checks/own_views.mk
 include checks/own_spares.mk
 include flow/tile_views.mk
 include checks/own_demo.mk
+include checks/own_stall.mk
 include flow/handoff.mk

@@ -69,7 +69,7 @@ OWN_CHECKS := check-targets check-targets-damaged check-targets-top check-scan-f
   check-flat-timing-top check-flat-clock-top check-slvt check-spine-bound check-flat-damaged check-clock-gate \
   check-clock-gate-damaged check-view-readback-damaged check-sustained-rtl check-sustained-gate check-sustained-damaged \
   check-views-top check-views-load-damaged check-views-damaged check-views-tile check-views-tile-damaged check-spares \
-  check-spares-damaged
+  check-spares-damaged check-stall-rtl check-stall-gate check-stall-damaged
 
 signoff-tile: tile
 	-$(SIGNOFF) run signoff/lutmm_tile.toml --record
