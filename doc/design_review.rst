@@ -350,17 +350,17 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - The sticky bit must stay 1 (set wins, as for CREDIT_ERR); with the stall going on past the clear the opposite rule also reads 1 a cycle later, so only a stall that ends at that edge tells them apart.
      - medium
      - The patch map's NOR2 and AOI22 give next = ~core_reset & ((q & ~clear) | stall), which the specification states.
-     - sign-off's equiv and rtl on patch-1 (next state of the flop against the RTL); the top bench's stall test, clear-cycle case
+     - the top bench's stall test (a one-cycle stall at offsets 0 to 7 from a CLEAR_ERR write); sign-off's equiv and rtl on patch-1
    * - E-16. The core reset's edge
      - core_reset is a register, so the bit clears at the second clk_core edge after rst_core_n falls, not the first that the first draft said.
      - low
      - The interface specification gives the second edge.
-     - the top bench's stall test, core reset case; sign-off's rtl
+     - the top bench's stall test (reads around a core reset in mid-stall at 6 phases); sign-off's rtl
    * - E-17. First read after a short reset
      - A core reset of the minimum 4 clk_core cycles ends before the synchronizer has followed, so a read in it may return the old 1; presetn alone leaves the bit, and a read after it returns 1 only if the bit was set three pclk edges before.
      - medium
      - The interface specification states both windows.
-     - the top bench's stall test, reset cases
+     - the top bench's stall test (reads around the set at 18 phases, around a core reset at 6 phases, and the APB reset cases)
    * - E-18. Power-up value of the synchronizer
      - The spare flops have no reset, so STATUS bit 4 is unknown until both clocks have run with rst_core_n low; the same holds for CREDIT_ERR and IDLE.
      - low
@@ -395,22 +395,22 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - A credit with no result outstanding arrives but is not taken, so whether it opens the issue was open.
      - medium
      - The interface specification gives a row: it opens nothing and the cycle sets CREDIT_STALL.
-     - the top bench's stall test where it covers the row (see the README's open list)
+     - not covered: the row came after the stall test was written (README, open list)
    * - E-25. The load cycle
      - "A load takes the cycle" was not defined.
      - low
      - The interface specification defines it as the cycle in which the core copies load a configuration.
-     - the top bench's stall test, pending-load cases
+     - the top bench's stall test (a first plane at offsets 0 to 11 from a LOAD write, a stall with LOAD pending)
    * - E-26. A limit of 0 after a core reset
      - Every core reset gives a limit of 0, so traffic before a LOAD sets the bit although configuration, not credit, held the engine.
      - low
      - The interface specification and the integration notes tell you to load and clear before traffic.
-     - the top bench's stall test, limit-0 case
+     - the top bench's stall test (STATUS after a core reset, traffic after it)
    * - E-27. Set conditions that need cycle alignment
      - A credit in the first ready cycle, a cycle lacking both a beat and a credit, and the later planes of a pass must not set the bit.
      - low
      - None needed in the design.
-     - the top bench's stall test and the mutant draw
+     - the top bench's stall test (waits for a beat or the bank, a credit in a first plane's first cycle, limit 5 at B = 3) and the mutant draw
    * - E-28. Scan coverage of the new registers
      - The spare flops are on no chain, so the three new registers are not scanned.
      - low
