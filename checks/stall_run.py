@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -64,6 +65,10 @@ def build(arguments, out):
         return binary
     report(f"building the {arguments.level} simulation on {arguments.threads} threads")
     stamp.unlink(missing_ok=True)
+
+    # Start from an empty folder: after a build that stopped half way, verilator's hierarchical block
+    # makes called each other without end
+    shutil.rmtree(out / "obj", ignore_errors=True)
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     (out / "verilator.log").write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
