@@ -115,10 +115,35 @@ What stands at commit 0bcf4af and after, on the working build (patch-1, `runs/pa
   hold25906 (HB4xp67, 119.6 ps) that the ECO put there for hold (release-7's report, read again on
   patch-1).
 
-Not yet done for release 1.3: the top bench's cases for CREDIT_STALL (written from the specification,
-seen failing on release 1.2's RTL and netlist), their gate-level run on the patched netlist, the
-function checks with them, the own checks on the patched layout in full, `make integration-power`, and
-release-8 (`make release` in a fresh clone). The targets table below still gives release 1.2's figures.
+- The top bench's stall test (`+test=credits,stall`, written from the specification by an engineer who
+  did not write the RTL): limits of 0, 1 and 5, waits for a beat or the bank, a credit in a first plane's
+  first cycle, a one-cycle stall swept over the core's clear, a first plane swept over a load, a stall
+  with LOAD pending, reads around the bit's set and clear, and each reset alone in mid-stall. It passes on
+  the new RTL (`make check-stall-rtl`) and on patch-1's netlists with the tile's (`make check-stall-gate`,
+  81 results in 17,099 cycles), and fails on release 1.2's RTL and final netlists (`make
+  check-stall-damaged`, `check-stall-damaged-gate`: STATUS reads 0x08 where 0x18 is due at cycle 348).
+  The model gains a cycle model of the credit count with CREDIT_ERR and CREDIT_STALL, whose own check
+  fails on a counter where the clear wins. Two existing expectations changed to the specification:
+  STATUS reads 0x18 (not 0x08) after the credits test's limit-0 phase and 0x1C (not 0x0C) after an
+  excess credit in the core reset test, because the bit is set there.
+- Sign-off's function checks on the bench's branch: bench PASS (12 runs), coverage 100% of lines
+  (438 of 438) and branches (159 of 159), mutants 29 of 30 (mutant 28 survives, as before). No mutant
+  of the draw touches the new logic, so the mutant figure says nothing about it.
+- Own checks run on patch-1: check-spares (13 used), check-spares-used-damaged, check-base and
+  check-base-damaged, check-patch-layers-damaged, check-flat-timing-top, check-flat-clock-top (491.5 to
+  567.5 ps at SS, skew 76.0 ps, the top's own registers 36.1 ps: as release-7), check-views-top (PASS at
+  SS, FF and TT), check-sustained-gate (1.0 reductions a cycle), check-scan-flush-top, check-reset-x and
+  its damaged input, and the tile's flat checks. The tile's sign-off in full: SIGNOFF PASS (29 checks,
+  frozen among them).
+- `make integration-power` on patch-1: the macro 309.8, 369.9 and 486.6 mW at SS, TT and FF, a tile
+  17.82, 21.26 and 27.97 mW, the top's own cells 24.71, 29.81 and 39.07 mW (`runs/power_corners.csv`;
+  release 1.1's top-route-10: 306.7, 366.3 and 481.8 mW).
+- A fresh clone of 0bcf4af ran `make base` and `make top`: the base's 15 recorded files are the same
+  bytes as release-7's, and the patched top is the same bytes as patch-1 (`runs/patch.rst`).
+
+Not yet done for release 1.3: the top's sign-off in full on patch-1 with the stall test, the own checks
+as one `make own-checks` run, and release-8 (`make release` in a fresh clone). The targets table below
+still gives release 1.2's figures.
 
 ## Release 1.2
 
@@ -276,8 +301,14 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 ### Open
 
 - Release 1.3:
-  - Release-8 has not run. The top bench's CREDIT_STALL cases and their runs, the own checks on the
-    patched layout and `make integration-power` are listed above as not yet done.
+  - Release-8 has not run, nor the top's full sign-off with the stall test or `make own-checks` as one
+    run on the patched layout.
+  - No bench case covers the new requests-that-meet row of a dropped credit at a limit of 0 in a cycle
+    in which the first plane waits (review row E-24), and the bench cannot see at the ports which cycle
+    the core's clear takes: it finds it from CREDIT_ERR's outcome, so a design in which the clear wins
+    for both bits would pass it (E-15).
+  - The hand-off manifest of release 1.2 named release 1.1's runs (top-route-10, tile-l6-route-repair)
+    for its layouts; the defaults now name patch-1 and tile-spares-2.
   - The patch's router also rewired 17 nets beside the 24 it changed, five clock nets among them, and
     reached M6 and M7; a re-spin of release 1.2 needs 13 masks (M1 to M7, V1 to V6).
   - After the fix the sequencer cluster has no inverter and no AOI22 left and the crossing cluster no
