@@ -416,3 +416,27 @@ figure does not exist at that stage.
      - 0 judged (drc passes at both levels)
      - 4,442 top, 5,161 tile
      - `Release runs <release.rst>`_
+   * - patch-1
+     - top
+     - release 1.3's metal-only patch (STATUS.CREDIT_STALL) on top-route-12 at commit ebaa36c: 13 spares of
+       the sequencer, crossing and apb clusters, 0 cells added, removed, resized or moved, 39 nets rerouted,
+       M1 to M7 and V1 to V6 changed; sign-off by groups and the tile's in full passed (the top's full run
+       with the stall test is listed in the README)
+     - +26.8 (final stage)
+     - 0
+     - +5.3 (final stage)
+     - 0
+     - drc passes, 0 router markers
+     - 4,442
+     - `STATUS.CREDIT_STALL, a metal-only fix <patch.rst>`_
+   * - base rebuild (fresh clone)
+     - tile and top
+     - make base and make top in a fresh clone of 0bcf4af: release 1.2 rebuilt from its commit in 83 minutes,
+       15 of 15 recorded files the same bytes as release-7's, the patched top the same bytes as patch-1
+     - as release-7 and patch-1
+     - 0
+     - as release-7 and patch-1
+     - 0
+     - not run
+     - as release-7
+     - `STATUS.CREDIT_STALL, a metal-only fix <patch.rst>`_
