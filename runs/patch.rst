@@ -223,3 +223,20 @@ FF view, which only an own check builds and which the base therefore lacks. The 
 it, and the clone's base then passed, 15 of 15 files the same bytes as release-7's. In the clone the top's
 flow wrote the tile abstract again, since its stage hash holds the base's absolute path; the LEF,
 SS view and latency it wrote are the same bytes as the base's.
+
+The stall test at gate level
+----------------------------
+
+The top bench's stall test ran on patch-1's netlist with the tile's final netlist and the kit's cell
+models (``make check-stall-gate``, 265 s)::
+
+    stall run gate: PASS, 81 results checked in 17099 cycles, longest result latency 494 cycles (265 s)
+
+On release 1.2's final netlists (the base's) it fails as it must (``make check-stall-damaged-gate``)::
+
+    stall run gate: FAIL, the bench failed, 10 errors, the first: ERROR at cycle 348: STATUS with the first
+    plane ready at a limit of 0 reads 00000008, expected 00000018 (242 s)
+
+A first gate-level build stopped on a broken generated header, and the build after it, in the same
+folder, left verilator's hierarchical block makes calling each other until the run was stopped. The
+stall and sustained runs now remove their build folder first; the run above built from an empty folder.
