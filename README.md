@@ -209,7 +209,7 @@ separated. The flat setup over the hierarchy, +5.3 ps, is under top-route-11's +
 not read.
 
 CI (`.ci/run` in a fresh clone, with an empty HOME) passed at commit 7922135, release 1.2's record,
-in 10.4 minutes.
+in 10.4 minutes, and at commit 0f4e941, with release 1.3's RTL, bench and flow, in 10.4 minutes (625 s).
 
 ## Release 1.1
 
