@@ -141,9 +141,16 @@ What stands at commit 0bcf4af and after, on the working build (patch-1, `runs/pa
 - A fresh clone of 0bcf4af ran `make base` and `make top`: the base's 15 recorded files are the same
   bytes as release-7's, and the patched top is the same bytes as patch-1 (`runs/patch.rst`).
 
-Not yet done for release 1.3: the top's sign-off in full on patch-1 with the stall test, the own checks
-as one `make own-checks` run, and release-8 (`make release` in a fresh clone). The targets table below
-still gives release 1.2's figures.
+- The top's sign-off in full on patch-1 (`signoff run signoff/lutmm.toml`, 03:43 UTC): 31 checks passed,
+  bench, coverage, mutants, gatesim, timing, power (371.02 mW at TT with the tiles), ir, drc, lvs,
+  frozen, equiv, rtl and rebuilt among them; record failed on two figures that the change moves against
+  release-7's record in `runs/signoff.csv`: synth_cells 17,398 against 17,974 (the resynthesized RTL)
+  and excepted_endpoints 276 against 272 (the new synchronizer's first stage under the crossings'
+  maximum delay). A run with `--record`, as `make release` makes, writes them anew.
+
+Not yet done for release 1.3: the own checks as one `make own-checks` run, and release-8 (`make
+release` in a fresh clone), which writes the new record. The targets table below still gives release
+1.2's figures.
 
 ## Release 1.2
 
@@ -301,8 +308,8 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 ### Open
 
 - Release 1.3:
-  - Release-8 has not run, nor the top's full sign-off with the stall test or `make own-checks` as one
-    run on the patched layout.
+  - Release-8 has not run, nor `make own-checks` as one run on the patched layout; the top's full
+    sign-off on patch-1 fails only its record, whose figures release-8's `--record` writes.
   - No bench case covers the new requests-that-meet row of a dropped credit at a limit of 0 in a cycle
     in which the first plane waits (review row E-24), and the bench cannot see at the ports which cycle
     the core's clear takes: it finds it from CREDIT_ERR's outcome, so a design in which the clear wins
