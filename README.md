@@ -145,8 +145,9 @@ What stands at commit 0bcf4af and after, on the working build (patch-1, `runs/pa
   bench, coverage, mutants, gatesim, timing, power (371.02 mW at TT with the tiles), ir, drc, lvs,
   frozen, equiv, rtl and rebuilt among them; record failed on two figures that the change moves against
   release-7's record in `runs/signoff.csv`: synth_cells 17,398 against 17,974 (the resynthesized RTL)
-  and excepted_endpoints 276 against 272 (the new synchronizer's first stage under the crossings'
-  maximum delay). A run with `--record`, as `make release` makes, writes them anew.
+  and excepted_endpoints 276 against 272 (four more endpoints under the constraints' exceptions, the new
+  crossing's among them; the four were not listed). A run with `--record`, as `make release` makes,
+  writes them anew.
 
 Not yet done for release 1.3: the own checks as one `make own-checks` run, and release-8 (`make
 release` in a fresh clone), which writes the new record. The targets table below still gives release
