@@ -149,6 +149,10 @@ What stands at commit 0bcf4af and after, on the working build (patch-1, `runs/pa
   crossing's among them; the four were not listed). A run with `--record`, as `make release` makes,
   writes them anew.
 
+- `make handoff` on patch-1 at commit f9e64c7: 29 files, the patch's used list, rerouted nets and
+  changed layers among them, the spare lists with the used spares marked (13 at the top, 0 in the
+  tile), the views read back at SS, FF and TT; the manifest names patch-1 and tile-spares-2.
+
 Not yet done for release 1.3: the own checks as one `make own-checks` run, and release-8 (`make
 release` in a fresh clone), which writes the new record. The targets table below still gives release
 1.2's figures.
