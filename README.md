@@ -12,7 +12,8 @@ columns every B cycles.
 
 The routed tile (weight edge at the top, spine edge at the bottom); `runs/lutmm_tile_final.png` is the
 full-size picture, `runs/lutmm_place.png` the placed top and `runs/lutmm_final.png` the signed-off top
-(top-route-12, written by the recipe of `make runs/lutmm_final.png`; the tile's pictures are
+(top-route-12, written by the recipe of `make runs/lutmm_final.png`, which on patch-1 writes the same
+bytes; the tile's pictures are
 tile-spares-2's, the same layouts as release-7's). `runs/lutmm_tile_small.png` is a copy
 scaled down by ImageMagick.
 
