@@ -395,7 +395,7 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - A credit with no result outstanding arrives but is not taken, so whether it opens the issue was open.
      - medium
      - The interface specification gives a row: it opens nothing and the cycle sets CREDIT_STALL.
-     - not covered: the row came after the stall test was written (README, open list)
+     - the top bench's stall test (a credit dropped while a first plane waits at a limit of 0, and one in the only cycle that the plane waits, the cycle before a load)
    * - E-25. The load cycle
      - "A load takes the cycle" was not defined.
      - low

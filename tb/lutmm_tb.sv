@@ -2250,6 +2250,103 @@ module lutmm_tb;
     if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0) fail("the sweep did not reach each side of the load's cycle");
   endtask
 
+  // A credit with no result outstanding while the first plane waits at a limit of 0
+  // Every other cycle of such a wait sets CREDIT_STALL as well, so the first part shows only that the credit is
+  // dropped, opens no issue and leaves the count at 0. The second part puts the credit in the only cycle in which
+  // the plane waits, the cycle before a load, so that the bit can come from the credit's cycle alone.
+  task automatic stall_dropped_credit();
+    int taken;
+    int issue;
+    int results;
+    int load_offset;
+    $display("stall: a credit with no result outstanding while the first plane waits at a limit of 0");
+    core_reset(4);
+    repeat (8) @(posedge clk_core);
+    credit_check_limit = 0;
+
+    // Clear the bits while nothing waits
+    queue_vector(1, 2, 0, 0, 0);
+    while (act_queue.size() > 0) @(posedge clk_core);
+    repeat (4) @(posedge clk_core);
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR with a full bank and no weight beat at a limit of 0");
+
+    // Send a credit in mid-wait
+    release_held();
+    repeat (20) @(posedge clk_core);
+    credit_pulse = 1'b1;
+    repeat (40) @(posedge clk_core);
+    check_errors(1'b1, 1'b1, "a credit while the first plane waits at a limit of 0");
+    if (results_since_reset != 0) fail("a credit at a limit of 0 opened the issue");
+    clear_errors();
+    check_errors(1'b0, 1'b1, "CLEAR_ERR while the first plane still waits at a limit of 0");
+
+    // Load a limit of 1, which lets exactly one pass out if the count stayed at 0
+    apb_write(REG_BITS, 32'h1, 4'hF, 1'b0);
+    apb_write(REG_PASSES, 32'h2, 4'hF, 1'b0);
+    apb_write(REG_CREDITS, 32'h1, 4'hF, 1'b0);
+    credit_hold = 1'b1;
+    credit_check_limit = 1;
+    start_anchored(32'h1);
+    end_anchored();
+    wait_status_clear(LOAD_PENDING, 50);
+    core_bits = 1;
+    core_passes = 2;
+    core_credits = 1;
+    wait_results(1, 200);
+    issue = last_result_edge - 14;
+    load_offset = issue - 1 - anchor_edge;
+    repeat (100) @(posedge clk_core);
+    if (results_since_reset != 1 || buffer_used != 1) begin
+      fail($sformatf("%0d results, %0d outstanding at a limit of 1 after the dropped credit, expected 1 and 1",
+                     results_since_reset, buffer_used));
+    end
+
+    // Check that no returned credit is an excess one
+    credit_hold = 1'b0;
+    wait_drain(500);
+    check_errors(1'b0, 1'b1, "every credit back after the dropped credit");
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+
+    // Fill the bank at a limit of 0 again and clear the bits
+    $display("stall: the credit in the only cycle that the first plane waits, before a load at offset %0d",
+             load_offset);
+    apb_write(REG_PASSES, 32'h1, 4'hF, 1'b0);
+    core_reset(4);
+    repeat (8) @(posedge clk_core);
+    credit_check_limit = 0;
+    queue_vector(1, 1, 0, 0, 0);
+    while (act_queue.size() > 0) @(posedge clk_core);
+    repeat (4) @(posedge clk_core);
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR with a full bank and no weight beat at a limit of 0");
+
+    // Send the credit in the cycle before the load
+    // The first part found the load at edge anchor_edge + load_offset. Beats taken at edge taken make the plane
+    // ready in the cycle that ends at taken + 2, and a credit sampled at taken - 1 reaches the sequencer in that
+    // cycle. A result at taken + 18 shows the issue at taken + 4, after that cycle and the load's.
+    credit_hold = 1'b1;
+    credit_check_limit = 1;
+    start_anchored(32'h1);
+    taken = anchor_edge + load_offset - 3;
+    results = results_since_reset + 1;
+    offer_pass(taken, taken - 1);
+    end_anchored();
+    wait_status_clear(LOAD_PENDING, 50);
+    core_passes = 1;
+    core_credits = 1;
+    check_pass(taken, taken - 1, taken + 18, results, "pass held one cycle before the load with a credit");
+    check_errors(1'b1, 1'b1, "a credit in the only cycle that the first plane waited at a limit of 0");
+
+    // Check that the pass's own credit is not an excess one
+    clear_errors();
+    check_errors(1'b0, 1'b0, "CLEAR_ERR with the pass outstanding");
+    credit_hold = 1'b0;
+    wait_drain(500);
+    check_status(32'h8, "STATUS after the pass's credit came back");
+  endtask
+
   // A stall with a result outstanding while LOAD is pending
   task automatic stall_pending_load();
     int results;
@@ -2419,6 +2516,7 @@ module lutmm_tb;
     stall_credit_cycle();
     stall_clear_cycle();
     stall_load_cycle();
+    stall_dropped_credit();
     stall_pending_load();
     stall_crossing();
     stall_core_reset();
