@@ -416,3 +416,8 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - low
      - The specification says so.
      - make check-scan-flush-top (chains unchanged)
+   * - E-29. A credit at a count of 0 in the cycle of an issue
+     - The specification said both that a credit at a count of 0 is dropped and that a credit and a first-plane issue in one cycle both count; it did not say which holds when both apply.
+     - low
+     - The specification and the interface specification say that the credit is dropped and sets CREDIT_ERR, and the issue alone counts. The RTL and the model did so already.
+     - not covered yet (README, open list)

@@ -452,6 +452,8 @@ says that the order is free, the block gives the same result in either order.
        started never wait for a credit.
    * - Credit and the issue of a first plane in one cycle
      - Both count, and the count is unchanged.
+   * - Credit with no result outstanding in the cycle of a first plane's issue
+     - The credit is dropped and sets CREDIT_ERR; the issue alone counts, so the count becomes 1.
    * - Credit in a cycle in which the first plane waits with the count at the limit
      - The credit opens the issue in the same cycle, so the plane issues and that cycle does not set
        CREDIT_STALL. A cycle before it in which the plane waited has set the bit.

@@ -480,8 +480,9 @@ The external accumulation buffer returns one credit on res_credit for each freed
 cycle. res_credit lands in a register at the east edge and is piped west through two more registers to
 the sequencer. The sequencer counts outstanding results, which is passes issued (counted at the first
 plane) minus credits received. A first plane issues only while the count is below the credit limit
-CREDITS. A credit that arrives while the count is 0 is dropped and sets the sticky CREDIT_ERR. A credit
-and a first-plane issue in the same cycle both count.
+CREDITS. A credit that arrives while the count is 0 is dropped and sets the sticky CREDIT_ERR, also in
+the cycle of a first-plane issue, whose result cannot have been returned yet: the issue alone counts and
+the count becomes 1. Otherwise a credit and a first-plane issue in the same cycle both count.
 
 The sticky status bit CREDIT_STALL (STATUS bit 4) records that the credits held the engine. It is set in
 each clk_core cycle in which the sequencer holds the first plane of a pass only for lack of credit: both
