@@ -12,7 +12,8 @@ changes section and the 187-row spine), worked from the requirements and the pla
 and the RTL, constraints and kit cells that the cases needed; it ran no tool. Rows E-15 to E-28 come from
 a review of the change request STATUS.CREDIT_STALL before release 1.3, worked from the requirements, the
 specification's new text and the placed patch map alone, with cycle tables and the patch's path reports;
-it ran no tool and read no RTL. Each
+it ran no tool and read no RTL. Row E-29 is a gap in the specification's text that writing the bench
+case of row E-24 showed. Each
 row gives the failing case, its severity, the fix now in the design or the reason for none, and the test
 or run that covers it. The cases use the plan's sizes, with LANES = 8, and every fix holds at the
 design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
