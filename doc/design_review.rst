@@ -421,4 +421,4 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - The specification said both that a credit at a count of 0 is dropped and that a credit and a first-plane issue in one cycle both count; it did not say which holds when both apply.
      - low
      - The specification and the interface specification say that the credit is dropped and sets CREDIT_ERR, and the issue alone counts. The RTL and the model did so already.
-     - not covered yet (README, open list)
+     - the top bench's stall test (a credit with no result outstanding in each cycle from five before to five after a first plane's issue at a limit of 1, which is dropped up to the issue's cycle, so that the second pass waits for the first one's credit, and counts after it)

@@ -1230,8 +1230,9 @@ tests in turn in one simulation, which keeps the top bench within the twelve run
      - ``stall``
      - CREDIT_STALL: limits of 0, 1 and 5, waits for a beat or the bank, a credit in the plane's first cycle,
        a one-cycle stall swept across the core's clear and a first plane swept across a load, a credit
-       dropped while a first plane waits at a limit of 0, a stall with LOAD pending, reads around the bit's
-       set and clear, each reset alone in mid-stall
+       dropped while a first plane waits at a limit of 0, a credit with no result outstanding swept across a
+       first plane's issue, a stall with LOAD pending, reads around the bit's set and clear, each reset alone
+       in mid-stall
    * - top
      - ``rate``
      - the result rate one pass below |p_min| passes per vector and at it

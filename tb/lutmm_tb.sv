@@ -2347,6 +2347,105 @@ module lutmm_tb;
     check_status(32'h8, "STATUS after the pass's credit came back");
   endtask
 
+  // A credit with no result outstanding swept across the cycle of a first plane's issue, at a limit of 1
+  // A credit sampled at edge e counts in the cycle that ends at edge e + 3, and beats taken at edge w issue the first
+  // plane at edge w + 2. Up to and in the issue's cycle the count is 0, so the credit is dropped, the issue alone
+  // counts and the second pass waits for the first one's credit. After that cycle the count is 1 and the credit
+  // counts, so the second pass issues at once and the last real credit is the excess one.
+  task automatic stall_issue_credit();
+    logic [31:0] status;
+    int taken;
+    int credit;
+    int results;
+    int first_edge;
+    int gap;
+    bit dropped;
+    bit stalled;
+    string second;
+    $display("stall: a credit with no result outstanding in cycles -5 to 5 from a first plane's issue at a limit of 1");
+    configure(1, 2, 1);
+    credit_hold = 1'b1;
+
+    // Count two results in the bench, since a credit after the issue counts and lets the second pass out
+    credit_check_limit = 2;
+    /* verilator unroll_disable */
+    for (int offset = -5; offset <= 5; offset++) begin
+      dropped = offset <= 0;
+      stalled = dropped || offset > 1;
+      queue_vector(1, 2, 0, 0, 0);
+      while (act_queue.size() > 0) @(posedge clk_core);
+      repeat (4) @(posedge clk_core);
+
+      // Offer both passes from edge taken and the credit for edge credit
+      taken = core_edge + 10;
+      credit = taken - 1 + offset;
+      results = results_since_reset + 1;
+      if (credit < taken) begin
+        after_edge(credit - 1);
+        credit_pulse = 1'b1;
+      end
+      after_edge(taken - 1);
+      release_passes(2, 1);
+      if (credit == taken) credit_pulse = 1'b1;
+      if (credit > taken) begin
+        after_edge(credit - 1);
+        credit_pulse = 1'b1;
+      end
+
+      // Check the first pass's issue at edge taken + 2 from its result
+      wait_results(results, 100);
+      first_edge = last_result_edge;
+      if (north_accept_edge[north_accept_edge.size() - 2] != taken || north_accept_edge[$] != taken + 1 ||
+          south_accept_edge[south_accept_edge.size() - 2] != taken || south_accept_edge[$] != taken + 1 ||
+          last_credit_edge != credit || first_edge != taken + 16) begin
+        fail($sformatf("offset %0d: beats at %0d and %0d, credit at %0d, result at %0d, expected %0d, %0d and %0d",
+                       offset, north_accept_edge[north_accept_edge.size() - 2], north_accept_edge[$],
+                       last_credit_edge, first_edge, taken, credit, taken + 16));
+      end
+
+      // Hold the real credits and look for the second result
+      if (dropped) repeat (40) @(posedge clk_core);
+      else wait_results(results + 1, 100);
+      gap = results_since_reset > results ? last_result_edge - first_edge : -1;
+      second = gap < 0 ? "no second result" : $sformatf("the second result %0d cycles after the first", gap);
+      repeat (4) @(posedge pclk);
+      apb_read(REG_STATUS, status);
+      $display("stall: offset %0d: %s, CREDIT_ERR %b and CREDIT_STALL %b with the real credits held", offset, second,
+               status[CREDIT_ERR], status[CREDIT_STALL]);
+      if (dropped && gap >= 0) begin
+        fail($sformatf("offset %0d: the second pass issued before the first one's credit, %0d cycles after it", offset,
+                       gap));
+      end
+      if (!dropped && gap != (offset > 1 ? offset : 1)) begin
+        fail($sformatf("offset %0d: %s, expected %0d cycles", offset, second, offset > 1 ? offset : 1));
+      end
+      if (status[CREDIT_ERR] !== dropped || status[CREDIT_STALL] !== stalled) begin
+        fail($sformatf("offset %0d: CREDIT_ERR %b and CREDIT_STALL %b with the real credits held, expected %b and %b",
+                       offset, status[CREDIT_ERR], status[CREDIT_STALL], dropped, stalled));
+      end
+      clear_errors();
+
+      // Return the first pass's credit, which opens the second pass where the count was 1
+      credit = core_edge + 4;
+      after_edge(credit - 1);
+      credit_pulse = 1'b1;
+      if (dropped) begin
+        wait_results(results + 1, 100);
+        if (last_result_edge != credit + 17) begin
+          fail($sformatf("offset %0d: second result at edge %0d after the first pass's credit at %0d, expected %0d",
+                         offset, last_result_edge, credit, credit + 17));
+        end
+      end
+      repeat (4) @(posedge clk_core);
+
+      // Return the second pass's credit, an excess one where the count was 0
+      credit_pulse = 1'b1;
+      check_errors(!dropped, dropped, $sformatf("offset %0d: every credit back", offset));
+      clear_errors();
+      check_status(32'h8, $sformatf("offset %0d: STATUS after CLEAR_ERR", offset));
+    end
+  endtask
+
   // A stall with a result outstanding while LOAD is pending
   task automatic stall_pending_load();
     int results;
@@ -2517,6 +2616,7 @@ module lutmm_tb;
     stall_clear_cycle();
     stall_load_cycle();
     stall_dropped_credit();
+    stall_issue_credit();
     stall_pending_load();
     stall_crossing();
     stall_core_reset();
