@@ -12,7 +12,8 @@ changes section and the 187-row spine), worked from the requirements and the pla
 and the RTL, constraints and kit cells that the cases needed; it ran no tool. Rows E-15 to E-28 come from
 a review of the change request STATUS.CREDIT_STALL before release 1.3, worked from the requirements, the
 specification's new text and the placed patch map alone, with cycle tables and the patch's path reports;
-it ran no tool and read no RTL. Each
+it ran no tool and read no RTL. Row E-29 is a gap in the specification's text that writing the bench
+case of row E-24 showed. Each
 row gives the failing case, its severity, the fix now in the design or the reason for none, and the test
 or run that covers it. The cases use the plan's sizes, with LANES = 8, and every fix holds at the
 design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
@@ -395,7 +396,7 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - A credit with no result outstanding arrives but is not taken, so whether it opens the issue was open.
      - medium
      - The interface specification gives a row: it opens nothing and the cycle sets CREDIT_STALL.
-     - not covered: the row came after the stall test was written (README, open list)
+     - the top bench's stall test (a credit dropped while a first plane waits at a limit of 0, and one in the only cycle that the plane waits, the cycle before a load)
    * - E-25. The load cycle
      - "A load takes the cycle" was not defined.
      - low
@@ -416,3 +417,8 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - low
      - The specification says so.
      - make check-scan-flush-top (chains unchanged)
+   * - E-29. A credit at a count of 0 in the cycle of an issue
+     - The specification said both that a credit at a count of 0 is dropped and that a credit and a first-plane issue in one cycle both count; it did not say which holds when both apply.
+     - low
+     - The specification and the interface specification say that the credit is dropped and sets CREDIT_ERR, and the issue alone counts. The RTL and the model did so already.
+     - the top bench's stall test (a credit with no result outstanding in each cycle from five before to five after a first plane's issue at a limit of 1, which is dropped up to the issue's cycle, so that the second pass waits for the first one's credit, and counts after it)

@@ -480,8 +480,9 @@ The external accumulation buffer returns one credit on res_credit for each freed
 cycle. res_credit lands in a register at the east edge and is piped west through two more registers to
 the sequencer. The sequencer counts outstanding results, which is passes issued (counted at the first
 plane) minus credits received. A first plane issues only while the count is below the credit limit
-CREDITS. A credit that arrives while the count is 0 is dropped and sets the sticky CREDIT_ERR. A credit
-and a first-plane issue in the same cycle both count.
+CREDITS. A credit that arrives while the count is 0 is dropped and sets the sticky CREDIT_ERR, also in
+the cycle of a first-plane issue, whose result cannot have been returned yet: the issue alone counts and
+the count becomes 1. Otherwise a credit and a first-plane issue in the same cycle both count.
 
 The sticky status bit CREDIT_STALL (STATUS bit 4) records that the credits held the engine. It is set in
 each clk_core cycle in which the sequencer holds the first plane of a pass only for lack of credit: both
@@ -1228,8 +1229,10 @@ tests in turn in one simulation, which keeps the top bench within the twelve run
    * - top
      - ``stall``
      - CREDIT_STALL: limits of 0, 1 and 5, waits for a beat or the bank, a credit in the plane's first cycle,
-       a one-cycle stall swept across the core's clear and a first plane swept across a load, a stall with
-       LOAD pending, reads around the bit's set and clear, each reset alone in mid-stall
+       a one-cycle stall swept across the core's clear and a first plane swept across a load, a credit
+       dropped while a first plane waits at a limit of 0, a credit with no result outstanding swept across a
+       first plane's issue, a stall with LOAD pending, reads around the bit's set and clear, each reset alone
+       in mid-stall
    * - top
      - ``rate``
      - the result rate one pass below |p_min| passes per vector and at it

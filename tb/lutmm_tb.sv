@@ -2250,6 +2250,202 @@ module lutmm_tb;
     if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0) fail("the sweep did not reach each side of the load's cycle");
   endtask
 
+  // A credit with no result outstanding while the first plane waits at a limit of 0
+  // Every other cycle of such a wait sets CREDIT_STALL as well, so the first part shows only that the credit is
+  // dropped, opens no issue and leaves the count at 0. The second part puts the credit in the only cycle in which
+  // the plane waits, the cycle before a load, so that the bit can come from the credit's cycle alone.
+  task automatic stall_dropped_credit();
+    int taken;
+    int issue;
+    int results;
+    int load_offset;
+    $display("stall: a credit with no result outstanding while the first plane waits at a limit of 0");
+    core_reset(4);
+    repeat (8) @(posedge clk_core);
+    credit_check_limit = 0;
+
+    // Clear the bits while nothing waits
+    queue_vector(1, 2, 0, 0, 0);
+    while (act_queue.size() > 0) @(posedge clk_core);
+    repeat (4) @(posedge clk_core);
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR with a full bank and no weight beat at a limit of 0");
+
+    // Send a credit in mid-wait
+    release_held();
+    repeat (20) @(posedge clk_core);
+    credit_pulse = 1'b1;
+    repeat (40) @(posedge clk_core);
+    check_errors(1'b1, 1'b1, "a credit while the first plane waits at a limit of 0");
+    if (results_since_reset != 0) fail("a credit at a limit of 0 opened the issue");
+    clear_errors();
+    check_errors(1'b0, 1'b1, "CLEAR_ERR while the first plane still waits at a limit of 0");
+
+    // Load a limit of 1, which lets exactly one pass out if the count stayed at 0
+    apb_write(REG_BITS, 32'h1, 4'hF, 1'b0);
+    apb_write(REG_PASSES, 32'h2, 4'hF, 1'b0);
+    apb_write(REG_CREDITS, 32'h1, 4'hF, 1'b0);
+    credit_hold = 1'b1;
+    credit_check_limit = 1;
+    start_anchored(32'h1);
+    end_anchored();
+    wait_status_clear(LOAD_PENDING, 50);
+    core_bits = 1;
+    core_passes = 2;
+    core_credits = 1;
+    wait_results(1, 200);
+    issue = last_result_edge - 14;
+    load_offset = issue - 1 - anchor_edge;
+    repeat (100) @(posedge clk_core);
+    if (results_since_reset != 1 || buffer_used != 1) begin
+      fail($sformatf("%0d results, %0d outstanding at a limit of 1 after the dropped credit, expected 1 and 1",
+                     results_since_reset, buffer_used));
+    end
+
+    // Check that no returned credit is an excess one
+    credit_hold = 1'b0;
+    wait_drain(500);
+    check_errors(1'b0, 1'b1, "every credit back after the dropped credit");
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR");
+
+    // Fill the bank at a limit of 0 again and clear the bits
+    $display("stall: the credit in the only cycle that the first plane waits, before a load at offset %0d",
+             load_offset);
+    apb_write(REG_PASSES, 32'h1, 4'hF, 1'b0);
+    core_reset(4);
+    repeat (8) @(posedge clk_core);
+    credit_check_limit = 0;
+    queue_vector(1, 1, 0, 0, 0);
+    while (act_queue.size() > 0) @(posedge clk_core);
+    repeat (4) @(posedge clk_core);
+    clear_errors();
+    check_status(32'h8, "STATUS after CLEAR_ERR with a full bank and no weight beat at a limit of 0");
+
+    // Send the credit in the cycle before the load
+    // The first part found the load at edge anchor_edge + load_offset. Beats taken at edge taken make the plane
+    // ready in the cycle that ends at taken + 2, and a credit sampled at taken - 1 reaches the sequencer in that
+    // cycle. A result at taken + 18 shows the issue at taken + 4, after that cycle and the load's.
+    credit_hold = 1'b1;
+    credit_check_limit = 1;
+    start_anchored(32'h1);
+    taken = anchor_edge + load_offset - 3;
+    results = results_since_reset + 1;
+    offer_pass(taken, taken - 1);
+    end_anchored();
+    wait_status_clear(LOAD_PENDING, 50);
+    core_passes = 1;
+    core_credits = 1;
+    check_pass(taken, taken - 1, taken + 18, results, "pass held one cycle before the load with a credit");
+    check_errors(1'b1, 1'b1, "a credit in the only cycle that the first plane waited at a limit of 0");
+
+    // Check that the pass's own credit is not an excess one
+    clear_errors();
+    check_errors(1'b0, 1'b0, "CLEAR_ERR with the pass outstanding");
+    credit_hold = 1'b0;
+    wait_drain(500);
+    check_status(32'h8, "STATUS after the pass's credit came back");
+  endtask
+
+  // A credit with no result outstanding swept across the cycle of a first plane's issue, at a limit of 1
+  // A credit sampled at edge e counts in the cycle that ends at edge e + 3, and beats taken at edge w issue the first
+  // plane at edge w + 2. Up to and in the issue's cycle the count is 0, so the credit is dropped, the issue alone
+  // counts and the second pass waits for the first one's credit. After that cycle the count is 1 and the credit
+  // counts, so the second pass issues at once and the last real credit is the excess one.
+  task automatic stall_issue_credit();
+    logic [31:0] status;
+    int taken;
+    int credit;
+    int results;
+    int first_edge;
+    int gap;
+    bit dropped;
+    bit stalled;
+    string second;
+    $display("stall: a credit with no result outstanding in cycles -5 to 5 from a first plane's issue at a limit of 1");
+    configure(1, 2, 1);
+    credit_hold = 1'b1;
+
+    // Count two results in the bench, since a credit after the issue counts and lets the second pass out
+    credit_check_limit = 2;
+    /* verilator unroll_disable */
+    for (int offset = -5; offset <= 5; offset++) begin
+      dropped = offset <= 0;
+      stalled = dropped || offset > 1;
+      queue_vector(1, 2, 0, 0, 0);
+      while (act_queue.size() > 0) @(posedge clk_core);
+      repeat (4) @(posedge clk_core);
+
+      // Offer both passes from edge taken and the credit for edge credit
+      taken = core_edge + 10;
+      credit = taken - 1 + offset;
+      results = results_since_reset + 1;
+      if (credit < taken) begin
+        after_edge(credit - 1);
+        credit_pulse = 1'b1;
+      end
+      after_edge(taken - 1);
+      release_passes(2, 1);
+      if (credit == taken) credit_pulse = 1'b1;
+      if (credit > taken) begin
+        after_edge(credit - 1);
+        credit_pulse = 1'b1;
+      end
+
+      // Check the first pass's issue at edge taken + 2 from its result
+      wait_results(results, 100);
+      first_edge = last_result_edge;
+      if (north_accept_edge[north_accept_edge.size() - 2] != taken || north_accept_edge[$] != taken + 1 ||
+          south_accept_edge[south_accept_edge.size() - 2] != taken || south_accept_edge[$] != taken + 1 ||
+          last_credit_edge != credit || first_edge != taken + 16) begin
+        fail($sformatf("offset %0d: beats at %0d and %0d, credit at %0d, result at %0d, expected %0d, %0d and %0d",
+                       offset, north_accept_edge[north_accept_edge.size() - 2], north_accept_edge[$],
+                       last_credit_edge, first_edge, taken, credit, taken + 16));
+      end
+
+      // Hold the real credits and look for the second result
+      if (dropped) repeat (40) @(posedge clk_core);
+      else wait_results(results + 1, 100);
+      gap = results_since_reset > results ? last_result_edge - first_edge : -1;
+      second = gap < 0 ? "no second result" : $sformatf("the second result %0d cycles after the first", gap);
+      repeat (4) @(posedge pclk);
+      apb_read(REG_STATUS, status);
+      $display("stall: offset %0d: %s, CREDIT_ERR %b and CREDIT_STALL %b with the real credits held", offset, second,
+               status[CREDIT_ERR], status[CREDIT_STALL]);
+      if (dropped && gap >= 0) begin
+        fail($sformatf("offset %0d: the second pass issued before the first one's credit, %0d cycles after it", offset,
+                       gap));
+      end
+      if (!dropped && gap != (offset > 1 ? offset : 1)) begin
+        fail($sformatf("offset %0d: %s, expected %0d cycles", offset, second, offset > 1 ? offset : 1));
+      end
+      if (status[CREDIT_ERR] !== dropped || status[CREDIT_STALL] !== stalled) begin
+        fail($sformatf("offset %0d: CREDIT_ERR %b and CREDIT_STALL %b with the real credits held, expected %b and %b",
+                       offset, status[CREDIT_ERR], status[CREDIT_STALL], dropped, stalled));
+      end
+      clear_errors();
+
+      // Return the first pass's credit, which opens the second pass where the count was 1
+      credit = core_edge + 4;
+      after_edge(credit - 1);
+      credit_pulse = 1'b1;
+      if (dropped) begin
+        wait_results(results + 1, 100);
+        if (last_result_edge != credit + 17) begin
+          fail($sformatf("offset %0d: second result at edge %0d after the first pass's credit at %0d, expected %0d",
+                         offset, last_result_edge, credit, credit + 17));
+        end
+      end
+      repeat (4) @(posedge clk_core);
+
+      // Return the second pass's credit, an excess one where the count was 0
+      credit_pulse = 1'b1;
+      check_errors(!dropped, dropped, $sformatf("offset %0d: every credit back", offset));
+      clear_errors();
+      check_status(32'h8, $sformatf("offset %0d: STATUS after CLEAR_ERR", offset));
+    end
+  endtask
+
   // A stall with a result outstanding while LOAD is pending
   task automatic stall_pending_load();
     int results;
@@ -2419,6 +2615,8 @@ module lutmm_tb;
     stall_credit_cycle();
     stall_clear_cycle();
     stall_load_cycle();
+    stall_dropped_credit();
+    stall_issue_credit();
     stall_pending_load();
     stall_crossing();
     stall_core_reset();
