@@ -163,4 +163,5 @@ include checks/own_base.mk
 include flow/tile_views.mk
 include checks/own_demo.mk
 include checks/own_stall.mk
+include checks/own_powerup.mk
 include flow/handoff.mk

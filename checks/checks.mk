@@ -70,7 +70,8 @@ OWN_CHECKS := check-targets check-targets-damaged check-targets-top check-scan-f
   check-clock-gate-damaged check-view-readback-damaged check-sustained-rtl check-sustained-gate check-sustained-damaged \
   check-views-top check-views-load-damaged check-views-damaged check-views-tile check-views-tile-damaged check-spares \
   check-spares-damaged check-spares-used-damaged check-base check-base-damaged check-patch-layers-damaged \
-  check-stall-rtl check-stall-gate check-stall-damaged check-stall-damaged-gate
+  check-stall-rtl check-stall-gate check-stall-damaged check-stall-damaged-gate check-powerup-x \
+  check-powerup-x-damaged
 
 signoff-tile: tile
 	-$(SIGNOFF) run signoff/lutmm_tile.toml --record

@@ -365,7 +365,9 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - The spare flops have no reset, so STATUS bit 4 is unknown until both clocks have run with rst_core_n low; the same holds for CREDIT_ERR and IDLE.
      - low
      - The interface specification gives the condition (three pclk cycles with rst_core_n low).
-     - not covered by an X-propagating gate-level run
+     - ``make check-powerup-x`` (a four-state run of patch-1's final netlists, the top with its sixteen
+       tiles, from unknown state: the first read after three pclk cycles of rst_core_n low returns bits 2
+       to 4 known and bits 2 and 4 as 0); ``make check-powerup-x-damaged`` (unknown after two cycles)
    * - E-19. prdata[4]'s read term outside its reset term
      - The old D of prdata[4] carries the register's clear; the new OR term must be 0 whenever that clear acts.
      - medium
