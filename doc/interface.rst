@@ -387,9 +387,9 @@ reset. A stall in the cycle of the clear keeps it at 1, so it reads 0 after a cl
 in that cycle or later. The core reset clears it with the rest of the core state, at the second clk_core
 edge after rst_core_n falls. CREDIT_STALL has a two-flop synchronizer of its own into the pclk domain, so
 a read sees a change two to three pclk cycles late, as for CREDIT_ERR. A read in a core reset shorter than
-that may therefore still return 1. An APB reset leaves the bit unchanged. The synchronizer flops have no
-reset, so after power-up STATUS bit 4 is known once both clocks have run for three pclk cycles with
-rst_core_n low.
+that may therefore still return 1. An APB reset leaves the bit unchanged. The synchronizer flops of
+CREDIT_ERR, IDLE and CREDIT_STALL have no reset, so after power-up STATUS bits 2 to 4 are known once both
+clocks have run for three pclk cycles with rst_core_n low.
 
 Failing accesses
 ----------------
