@@ -78,7 +78,10 @@ signoff-tile: tile
 
 # The released views that [[rebuilt]] compares are built ahead of the run; the hand-off folder, which
 # copies sign-off's power figures, follows it
-signoff-top: top top-views $(foreach suffix,ss ff tt,$(BUILD)/handoff_work/lutmm_$(suffix).lib $(BUILD)/handoff_work/lutmm_$(suffix)_early.lib)
+# The top's layout is the base's with the patch, so no stage synthesizes the new RTL: its netlist, which
+# sign-off's files.synth names, is a prerequisite here (release-8's sign-off of the top failed without it)
+signoff-top: top top-views $(TOP)/synth/lutmm.v \
+  $(foreach suffix,ss ff tt,$(BUILD)/handoff_work/lutmm_$(suffix).lib $(BUILD)/handoff_work/lutmm_$(suffix)_early.lib)
 	-$(SIGNOFF) run signoff/lutmm.toml --record
 
 own-checks:
