@@ -1,6 +1,7 @@
 # Project checks and the CI entry
 
-.PHONY: ci ci-function ci-flow ci-tile-function ci-top-function check-targets check-targets-damaged \
+.PHONY: ci ci-function ci-flow ci-tile-function ci-top-function check-targets check-targets-damaged frozen-record \
+  check-frozen-record-damaged \
   early-tile early-top check-targets-top signoff signoff-tile signoff-top own-checks \
   signoff-release-tile signoff-release-top release
 
@@ -71,10 +72,29 @@ OWN_CHECKS := check-targets check-targets-damaged check-targets-top check-scan-f
   check-views-top check-views-load-damaged check-views-damaged check-views-tile check-views-tile-damaged check-spares \
   check-spares-damaged check-spares-used-damaged check-base check-base-damaged check-patch-layers-damaged \
   check-stall-rtl check-stall-gate check-stall-damaged check-stall-damaged-gate check-powerup-x \
-  check-powerup-x-damaged
+  check-powerup-x-damaged check-frozen-record-damaged
 
 signoff-tile: tile
 	-$(SIGNOFF) run signoff/lutmm_tile.toml --record
+
+# Record the [frozen] figures of both levels' --record runs, which sign-off leaves out of runs/signoff.csv
+FROZEN_REPORTS := $(BUILD)/signoff/lutmm_tile/report.json $(BUILD)/signoff/lutmm/report.json
+frozen-record:
+	$(PYTHON_EXE) checks/frozen_record.py $(FROZEN_REPORTS) --out runs/frozen.csv
+
+# The record must refuse a report whose frozen check gives no nets_rerouted
+FROZEN_DAMAGED := $(BUILD)/checks/frozen_record
+check-frozen-record-damaged:
+	@mkdir -p $(FROZEN_DAMAGED)
+	@$(PYTHON_EXE) -c 'import json, sys; data = json.load(open(sys.argv[1])); \
+	  del data["checks"]["frozen"]["figures"]["nets_rerouted"]; json.dump(data, open(sys.argv[2], "w"))' \
+	  $(BUILD)/signoff/lutmm/report.json $(FROZEN_DAMAGED)/report.json
+	@if $(PYTHON_EXE) checks/frozen_record.py $(FROZEN_DAMAGED)/report.json --out $(FROZEN_DAMAGED)/frozen.csv \
+	  > $(FROZEN_DAMAGED)/record.log 2>&1; then \
+	  echo "frozen record, no nets_rerouted: FAIL, the record was written"; exit 1; fi
+	@grep -q 'FAIL, .* gives no nets_rerouted' $(FROZEN_DAMAGED)/record.log \
+	  || { echo "frozen record, no nets_rerouted: FAIL, it failed for another reason (log $(FROZEN_DAMAGED)/record.log)"; exit 1; }
+	@echo "frozen record, no nets_rerouted: PASS, the record failed as it must"
 
 # The released views that [[rebuilt]] compares are built ahead of the run; the hand-off folder, which
 # copies sign-off's power figures, follows it
@@ -106,6 +126,8 @@ signoff: tile top top-views
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-tile 2>&1 | tee $(BUILD)/signoff_runs/lutmm_tile.log; \
 	  $(MAKE) --no-print-directory signoff-top 2>&1 | tee $(BUILD)/signoff_runs/lutmm.log; \
+	  $(MAKE) --no-print-directory frozen-record 2>&1 | tee $(BUILD)/signoff_runs/frozen.log; \
+	  grep -q '^frozen record: PASS' $(BUILD)/signoff_runs/frozen.log || { echo "signoff: frozen record failed"; status=1; }; \
 	  $(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff_runs/handoff.log; \
 	  grep -q '^handoff: MANIFEST' $(BUILD)/signoff_runs/handoff.log || { echo "signoff: handoff failed"; status=1; }; \
 	  release=""; \

@@ -408,9 +408,9 @@ time.
 | `make tile` | the tile from RTL to GDS, LEF and SS, FF and TT Liberty (the Liberty from flat timing, `make tile-views`) |
 | `make base` | release 1.2 built from its commit (8409ba1) in `build/base`, with its kit linked and its tile copied into the build folder; run it first in a new build folder |
 | `make top` | the top of release 1.3: the base's stages through fill, the patch stage (STATUS.CREDIT_STALL from spares), the final stage and GDS |
-| `make signoff` | both levels from the checkout, `signoff run --record` at each level, `make handoff`, and every own check; fails unless both levels say SIGNOFF PASS, the hand-off writes its manifest and every own check passes |
+| `make signoff` | both levels from the checkout, `signoff run --record` at each level, the [frozen] figures of both runs copied into `runs/frozen.csv` (`make frozen-record`; `--record` writes only the main figures into `runs/signoff.csv`), `make handoff`, and every own check; fails unless both levels say SIGNOFF PASS, the hand-off writes its manifest and every own check passes |
 | `make release` | `make base`, `make signoff`, then `signoff run --release` at both levels, each in its own folder under `build/signoff_release`, while the own checks run; fails unless all four runs say SIGNOFF PASS and every own check passes |
-| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, the spare cells of both levels against their plan and the patch's list of used spares (`check-spares`), the rebuilt base against release 1.2's digests (`check-base`), and each on a damaged input (`check-views-damaged`, `check-views-load-damaged`, `check-views-tile-damaged`, `check-spares-damaged`, `check-spares-used-damaged`, `check-base-damaged`, `check-patch-layers-damaged` among them) |
+| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, the spare cells of both levels against their plan and the patch's list of used spares (`check-spares`), the rebuilt base against release 1.2's digests (`check-base`), the stall cases at RTL and on the final netlists (`check-stall-rtl`, `check-stall-gate`), STATUS after power-up on the final netlists (`check-powerup-x`), and each on a damaged input (`check-views-damaged`, `check-views-load-damaged`, `check-views-tile-damaged`, `check-spares-damaged`, `check-spares-used-damaged`, `check-base-damaged`, `check-patch-layers-damaged`, `check-stall-damaged`, `check-stall-damaged-gate`, `check-powerup-x-damaged` among them) |
 | `make top-views` | the top's abstract and its early and late Liberty views at SS, FF and TT from flat timing of both levels, the three corners side by side (`VIEW_JOBS`, 3) |
 | `make integration-power` | the project's own power of the workload's steady window at SS, TT and FF (`runs/power_corners.csv`) |
 | `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, Liberty with leakage (the top's early and late at SS, FF and TT), netlist, SPEF, the SDC of each mode, the spare cells of each level with the used ones marked (`lutmm_spares.tsv`, `lutmm_tile_spares.tsv`, written only when `check-spares` passes), the patch's used spares, rerouted nets and changed layers (`lutmm_patch_used.tsv`, `lutmm_patch_nets.txt`, `lutmm_patch_layers.tsv`), the power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
