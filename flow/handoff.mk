@@ -13,16 +13,17 @@ READBACK_THREADS ?= 2
 # The session times both levels' final netlists with their parasitics (checks/flat/load.tcl) at the
 # budgets' driver and load, writes every port's figures and the two views from them. It names the flow's
 # files, since load.tcl would otherwise take sign-off's exports where a run has left them, and the views
-# must not depend on whether sign-off ran first.
+# must not depend on whether sign-off ran first. The Liberty copies are order-only and their script is in
+# the hash, so that a checkout laid anew over a kept build folder does not rebuild the views by its dates.
 VIEW_THREADS ?= 3
 VIEW_DRIVER ?= BUFx4_ASAP7_75t_R
 VIEW_LOAD_FF ?= 5.0
 $(TOP)/hash/flat_views: FORCE
-	$(call content_hash,flow/lutmm/flat_views.tcl flow/port_timing.tcl checks/flat/load.tcl constraints/lutmm.func.sdc,$(VIEW_DRIVER) $(VIEW_LOAD_FF))
+	$(call content_hash,flow/lutmm/flat_views.tcl flow/port_timing.tcl checks/flat/load.tcl checks/flat/clock_gate_arc.awk constraints/lutmm.func.sdc,$(VIEW_DRIVER) $(VIEW_LOAD_FF))
 
 define flat_view_rules
 $(TOP)/views/lutmm_$(2).lib: $(TOP)/hash/flat_views $(TOP)/final.v $(TOP)/final.spef $(TILE)/final.v $(TILE)/final.spef \
-  $(FLAT_LIBRARIES)
+  | $(FLAT_LIBRARIES)
 	@mkdir -p $(TOP)/views $(TOP)/logs
 	@echo "$(1) views of lutmm from flat timing"
 	@start=$$$$(date +%s); env BUILD=$(BUILD) VIEW_LEVEL=lutmm VIEW_CORNER=$(1) VIEW_OUT=$(TOP)/views VIEW_LIBERTY=1 \
