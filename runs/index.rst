@@ -440,3 +440,16 @@ figure does not exist at that stage.
      - not run
      - as release-7
      - `STATUS.CREDIT_STALL, a metal-only fix <patch.rst>`_
+   * - release-8 (release 1.3 candidate, failed)
+     - tile and top
+     - ``make release`` from an empty build folder at commit 42cfd11: the base the same bytes as release-7's
+       and the patched top as patch-1's (SPEF date lines aside); the tile SIGNOFF PASS under --record and
+       --release; the top SIGNOFF FAIL in both, gatesim, size and equiv on the missing synthesized netlist
+       (fixed at 5cca8b2)
+     - +26.8 top, +13.3 tile (signoff)
+     - 0
+     - +5.3 top, +2.3 tile (signoff)
+     - 0
+     - 0 judged (drc passes at both levels)
+     - 4,442 top, 5,161 tile
+     - `Release runs <release.rst>`_

@@ -409,3 +409,99 @@ What this run did not cover: the ``--release`` runs ran beside the own checks on
 own checks were not run again after make ended. make's log was kept outside the build folder and is not
 committed; the closing lines above are copied from it.
 
+
+release-8, commit 42cfd11 (release 1.3 candidate): failed
+=========================================================
+
+A fresh clone of commit 42cfd11 (``git clone``), with ``build`` linked to an empty folder under
+/var/cache, run as ``make release THREADS=8``. Started at 04:03:05 UTC on 2026-12-28. Beside it ran short
+bench runs at two threads (the stall cases of review rows E-24 and E-29 and the power-up check, on the
+working build's netlists), CI at commit 94807e5, and from 04:05 to about 04:35 a tile build at eight threads
+in another folder, started by mistake and stopped; the release's stages are the same bytes as the
+working build's, so the contention changed only their times.
+
+Stage times (the databases' write times)::
+
+    base  release 1.2 from an archive of 8409ba1: tile synthesis 04:04:01, global route 04:12:31, detailed
+          route 04:43:27, final 04:45:09, GDS 04:46:06, flat timing views by 04:53:11; top synthesis
+          04:53:51, placement 04:59:09, clock tree 05:01:31, global route 05:04:22, detailed route
+          05:18:09, ECO round 1 05:28:08, ECO 05:29:45, final 05:30:16, GDS 05:31:04
+    patch used list 05:31:51, patch.odb 05:38:27, final 05:38:44, GDS 05:39:31, the top's views by 05:57:54
+    sign-off  tile --record ended 06:01:36, top --record 06:22:40; changed-layer list 06:33:33; hand-off
+          manifest 06:38:18; from 06:38:18 the own checks beside the --release runs (tile ended 06:47:49,
+          top 07:30:03)
+
+Results:
+
+- The base: of 41 databases, netlists, DEF, GDS, route guides and SPEF files of both levels, 35 are the
+  same bytes as release-7's, five SPEF files differ only in their date line, and the tile's
+  global_route.odb differs, as in every release since release-4.
+- The patch, final stage, GDS, used list, rerouted nets, changed-layer list, the top's views (LEF and six
+  Liberty files) and the hand-off's Liberty views are the same bytes as the working build's patch-1; of 26
+  files compared, 25 are the same bytes and final.spef differs only in its date line. The committed views
+  under ``views/`` equal this build's (the top's ``rebuilt``, 7 of 7). The hand-off manifest lists the same
+  29 files with the same checksums as patch-1's but for the two SPEF files.
+- The patch stage's new paths, from the final stage's log, as on patch-1::
+
+      patch path: to prdata[4]$_SDFF_PN0_/D, setup 2477.0 ps at SS, hold 40.5 ps at FF
+      patch path: to spare_sequencer_flop_1/D, setup 225.6 ps at SS, hold 33.3 ps at FF
+      patch path: to spare_crossing_flop_1/D, setup 730.1 ps at SS, hold none (asynchronous crossing) at FF
+      patch path: to spare_crossing_flop_2/D, setup 4887.8 ps at SS, hold 15.4 ps at FF
+
+- Sign-off, closing lines of the four runs::
+
+      SIGNOFF PASS lutmm_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+      SIGNOFF FAIL lutmm (not signed off): 28 passed; failed: gatesim, size, equiv; not applicable: antenna, faults, record
+      SIGNOFF PASS lutmm_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+      SIGNOFF FAIL lutmm (not signed off): 29 passed; failed: gatesim, size, equiv; not applicable: antenna, faults
+
+  The top's three failures have one cause: ``error run: files.synth: there is no file
+  build/lutmm/synth/lutmm.v``. In release 1.3 the top's layout is the base's with the patch, so ``make
+  top`` no longer synthesizes the RTL, and nothing in ``make signoff`` built the netlist that
+  ``files.synth`` names; the working build had it from an earlier ``make top-synth``, and the fresh-clone
+  rehearsal ran ``make base`` and ``make top`` without sign-off. Every other check passed at the top, frozen
+  among them (ports, pins, pin_order, outline, placement, base_layers and clock_tree with 0 changes;
+  cells_added, cells_removed, cells_resized and cells_moved 0, nets_rerouted 39), and at the tile in
+  both runs (frozen: 0 of each figure). The figures: the tile's setup +13.266 ps, hold +2.304 ps, power
+  21.325 mW; the top's setup +26.84 ps, hold +5.308 ps, power 371.02 mW, timed endpoints 25,682 (25,676
+  in release-7), excepted endpoints 276 (272), wire length 423,106 µm (422,961). ``--record`` rewrote
+  runs/signoff.csv without the top's synth_cells, which the failed size check did not measure; that file
+  is not committed from this run.
+
+- Own checks (06:38:18 to 08:29:11), one ``make own-checks`` run of every check at commit 42cfd11 on the
+  patched layout, every one passing (``own checks: all passed``), 47 damaged inputs failing as they must:
+  targets of both levels, scan flush (13 chains of 416 to 423 flops in 1,461 shift cycles; 216 chains of
+  161 to 460 in 1,572), four-state reset, flat timing of the top in 4 of 4 sessions (func SS setup +5.3
+  ps, func FF hold +2.3 ps) and of the tile in 4 of 4, flat clock of the top in 3 of 3 (clk_core at SS:
+  91,897 registers, 491.5 to 567.5 ps, skew 76.0 ps; the top's own registers skew 36.1 ps) and of the tile
+  in 6 of 6, SLVT share (at most 12.2%), spine bound (5 stages), clock gate bench, view read-back,
+  sustained run at RTL and on the final netlists (1.0000 reductions per cycle), check-views-top and
+  check-views-tile at SS, FF and TT, check-spares at both levels (the top: 345 spares, 13 used on the
+  listed nets, reach 101.98 µm; the tile: 368, reach 33.56 µm) with its damaged and used-list cases,
+  check-base (15 files the same bytes as release 1.2's) and its damaged digest, the changed-layer list's
+  damaged case, and the stall cases at RTL and on the final netlists (81 results in 17,099 cycles), which
+  fail on release 1.2's RTL and final netlists. Commit 42cfd11 has neither the stall test's later cases
+  nor check-powerup-x, which came after it.
+
+Closing lines of ``make release``::
+
+    own checks: all passed
+    signoff: release runs ended at 08:29:11
+    signoff: lutmm_tile: SIGNOFF PASS lutmm_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    signoff: lutmm: SIGNOFF FAIL lutmm (not signed off): 28 passed; failed: gatesim, size, equiv; not applicable: antenna, faults, record
+    signoff: release_lutmm_tile: SIGNOFF PASS lutmm_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    signoff: release_lutmm: SIGNOFF FAIL lutmm (not signed off): 29 passed; failed: gatesim, size, equiv; not applicable: antenna, faults
+
+make exited with status 2 at 08:29:11, 4 h 26 min after the start.
+
+The fix, commit 5cca8b2, makes the top's synthesized netlist a prerequisite of its sign-off. It was tried
+on a copy of release-8's build (the base, tile, top, views and flat Liberty copies, with the checkout's
+file dates set back so that make judged by content) at commit 8c3829a: ``make signoff-top`` synthesized
+the top (17,398 cells) and ran sign-off, in which gatesim (24 items), size and equiv (6 items) passed with
+every other check but levels, which failed because the copy held no run of the tile. That run is a check
+of the fix, not a release. The same copy also showed that the top's views followed the flat Liberty
+copies' script by date, which rebuilt them after a new checkout; commit efb2c5b keys them on its content.
+
+What this run did not cover: it is not a release, since the top failed. Its runs/signoff.csv, which
+``--record`` rewrote without the top's synth_cells, is not committed. make's log was kept outside the
+build folder and is not committed; the lines above are copied from it.

@@ -154,9 +154,48 @@ What stands at commit 0bcf4af and after, on the working build (patch-1, `runs/pa
   changed layers among them, the spare lists with the used spares marked (13 at the top, 0 in the
   tile), the views read back at SS, FF and TT; the manifest names patch-1 and tile-spares-2.
 
-Not yet done for release 1.3: the own checks as one `make own-checks` run, and release-8 (`make
-release` in a fresh clone), which writes the new record. The targets table below still gives release
-1.2's figures.
+Release-8, the first release run of release 1.3 (`runs/release.rst`), failed. It cloned commit 42cfd11
+afresh, linked `build` to an empty folder and ran `make release THREADS=8` from 04:03:05 UTC on
+2026-12-28. The rebuilt base is release-7's layouts, and the patched top, its views and the hand-off's
+files are the same bytes as patch-1's (SPEF date lines aside). The tile said SIGNOFF PASS under `--record`
+(28 checks) and `--release` (29 checks), frozen among them. The top said SIGNOFF FAIL in both runs, with
+28 and 29 checks passed and gatesim, size and equiv failed on one error: `files.synth: there is no file
+build/lutmm/synth/lutmm.v`. In release 1.3 `make top` copies the base's stages and patches them, so no
+stage synthesizes the new RTL, and the working build had that netlist from an earlier `make top-synth`.
+Commit 5cca8b2 makes the netlist a prerequisite of the top's sign-off. On a copy of release-8's build at
+commit 8c3829a, `make signoff-top` then synthesized it (17,398 cells) and sign-off passed gatesim (24
+items), size and equiv (6 items) with every other check, and failed only levels, since that copy held no
+run of the tile (its power figure, 29.8 mW, then counts no tile).
+Release-8's own checks, one `make own-checks` run of every check at 42cfd11 on the patched layout (the
+stall test's later cases and check-powerup-x came after that commit), all passed; make exited with
+status 2 at 08:29:11 because the top failed.
+
+After commit 42cfd11:
+
+- The top bench's stall test gains two cases, written from the specification by an engineer who did not
+  write the RTL: a credit dropped at a limit of 0 while a first plane waits (review row E-24), and a
+  credit with no result outstanding in each cycle from five before to five after a first plane's issue
+  at a limit of 1 (E-29). The specification and the interface now say that a credit at a count of 0 in
+  the cycle of an issue is dropped and sets CREDIT_ERR, and the issue alone counts, as the RTL and the
+  model did already; the text had allowed both readings. The stall test passes on the RTL and on patch-1's
+  netlists (106 results in 22,764 cycles), still fails on release 1.2's RTL, and each new case fails on a
+  damaged copy of the sequencer of its own. Sign-off's bench, coverage (100% of lines and branches)
+  and mutants passed on the new bench at commit c26848d (mutants 29 of 30, survivor 28).
+- `make check-powerup-x` runs patch-1's final netlists of the top and its sixteen tiles (580,293 cells)
+  in Icarus from unknown state: after three pclk cycles with rst_core_n low, the first read of STATUS
+  that the interface allows returns every bit known and CREDIT_ERR and CREDIT_STALL at 0, in three
+  orders of the resets (review row E-18). `check-powerup-x-damaged` shows it failing with rst_core_n low
+  for two pclk cycles (bits 2 to 4 unknown at the first read). The interface's power-up sentence now
+  names bits 2 to 4, whose synchronizers all lack a reset.
+- `make signoff` writes `runs/frozen.csv`, the [frozen] figures of both levels' `--record` runs, which
+  sign-off leaves out of `runs/signoff.csv` (checks/frozen_record.py, seen failing by
+  `check-frozen-record-damaged`).
+- The top's views follow the flat Liberty copies' script by content, so that a checkout laid anew over a
+  kept build folder does not rebuild them.
+- CI passed at commit 94807e5 in 606 s.
+
+The next release run, release-9, starts from the commit after these. The targets table below still gives
+release 1.2's figures.
 
 ## Release 1.2
 
@@ -314,20 +353,28 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 ### Open
 
 - Release 1.3:
-  - Release-8 has not run, nor `make own-checks` as one run on the patched layout; the top's full
-    sign-off on patch-1 fails only its record, whose figures release-8's `--record` writes.
-  - No bench case covers the new requests-that-meet row of a dropped credit at a limit of 0 in a cycle
-    in which the first plane waits (review row E-24), and the bench cannot see at the ports which cycle
-    the core's clear takes: it finds it from CREDIT_ERR's outcome, so a design in which the clear wins
-    for both bits would pass it (E-15).
+  - Release 1.3 is not released: release-8 failed the top's sign-off on the missing synthesized netlist
+    (fixed at 5cca8b2), and release-9 has not run. Until it passes, no commit is tagged release-1.3 and
+    the targets table gives release 1.2's figures.
+  - The bench cannot see at the ports which cycle the core's clear takes: it finds it from CREDIT_ERR's
+    outcome, so a design in which the clear wins for both bits would pass it (E-15).
+  - The E-24 case shows the credit's own cycle setting CREDIT_STALL only in its second part, which
+    relies on the load's place measured in its first part. The E-29 case sweeps B = 1 and a limit of 1
+    only, and raises the bench's own bound on results waiting for credit to 2 while it runs, since the
+    bench's model does not follow a spurious credit that counts.
+  - `check-powerup-x` is a zero-delay simulation: metastability and clock skew are not modelled, the
+    reset phases are chosen rather than swept, an unknown clock edge into a tile's clock gate latch is
+    treated optimistically by the cell models, and RESULTS (whose Gray synchronizer also has no reset) is
+    not read.
   - The hand-off manifest of release 1.2 named release 1.1's runs (top-route-10, tile-l6-route-repair)
     for its layouts; the defaults now name patch-1 and tile-spares-2.
   - The patch's router also rewired 17 nets beside the 24 it changed, five clock nets among them, and
     reached M6 and M7; a re-spin of release 1.2 needs 13 masks (M1 to M7, V1 to V6).
   - After the fix the sequencer cluster has no inverter and no AOI22 left and the crossing cluster no
     plain flop, so a second status bit of this kind needs another map (review row E-23).
-  - The synchronizer flops have no reset, so STATUS bit 4 is unknown after power-up until both clocks
-    have run with rst_core_n low (E-18); no X-propagating gate-level run covers it.
+  - The tile's timing views (the base's) take the flat Liberty copies as order-only prerequisites, and
+    the copies' script is not in their hash, so a change of that script would not rebuild them; the
+    top's views now have it in theirs.
 - Release 1.2:
   - The spares' capacity is limited by kind: a per-lane fix of a 2:1 select takes 6 of the tile's 16 AO22,
     a status bit read over APB takes 3 flops and 8 gates over two clusters and two clocks, the top holds 6
