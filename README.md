@@ -192,7 +192,8 @@ After commit 42cfd11:
   `check-frozen-record-damaged`).
 - The top's views follow the flat Liberty copies' script by content, so that a checkout laid anew over a
   kept build folder does not rebuild them.
-- CI passed at commit 94807e5 in 606 s.
+- CI passed at commit 94807e5 in 606 s, and at commit cd55787 (the flow's fixes and these records) in
+  612 s.
 
 The next release run, release-9, starts from the commit after these. The targets table below still gives
 release 1.2's figures.
