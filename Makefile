@@ -159,7 +159,6 @@ include checks/own_gate.mk
 include checks/own_flat.mk
 include checks/own_views.mk
 include checks/own_spares.mk
-include checks/own_base.mk
 include flow/tile_views.mk
 include checks/own_demo.mk
 include checks/own_stall.mk

@@ -1,7 +1,6 @@
 # Project checks and the CI entry
 
-.PHONY: ci ci-function ci-flow ci-tile-function ci-top-function check-targets check-targets-damaged frozen-record \
-  check-frozen-record-damaged \
+.PHONY: ci ci-function ci-flow ci-tile-function ci-top-function check-targets check-targets-damaged \
   early-tile early-top check-targets-top signoff signoff-tile signoff-top own-checks \
   signoff-release-tile signoff-release-top release
 
@@ -70,36 +69,15 @@ OWN_CHECKS := check-targets check-targets-damaged check-targets-top check-scan-f
   check-flat-timing-top check-flat-clock-top check-slvt check-spine-bound check-flat-damaged check-clock-gate \
   check-clock-gate-damaged check-view-readback-damaged check-sustained-rtl check-sustained-gate check-sustained-damaged \
   check-views-top check-views-load-damaged check-views-damaged check-views-tile check-views-tile-damaged check-spares \
-  check-spares-damaged check-spares-used-damaged check-base check-base-damaged check-patch-layers-damaged \
-  check-stall-rtl check-stall-gate check-stall-damaged check-stall-damaged-gate check-powerup-x \
-  check-powerup-x-damaged check-frozen-record-damaged
+  check-spares-damaged check-spares-used-damaged check-stall-rtl check-stall-gate check-stall-damaged \
+  check-powerup-x check-powerup-x-damaged
 
 signoff-tile: tile
 	-$(SIGNOFF) run signoff/lutmm_tile.toml --record
 
-# Record the [frozen] figures of both levels' --record runs, which sign-off leaves out of runs/signoff.csv
-FROZEN_REPORTS := $(BUILD)/signoff/lutmm_tile/report.json $(BUILD)/signoff/lutmm/report.json
-frozen-record:
-	$(PYTHON_EXE) checks/frozen_record.py $(FROZEN_REPORTS) --out runs/frozen.csv
-
-# The record must refuse a report whose frozen check gives no nets_rerouted
-FROZEN_DAMAGED := $(BUILD)/checks/frozen_record
-check-frozen-record-damaged:
-	@mkdir -p $(FROZEN_DAMAGED)
-	@$(PYTHON_EXE) -c 'import json, sys; data = json.load(open(sys.argv[1])); \
-	  del data["checks"]["frozen"]["figures"]["nets_rerouted"]; json.dump(data, open(sys.argv[2], "w"))' \
-	  $(BUILD)/signoff/lutmm/report.json $(FROZEN_DAMAGED)/report.json
-	@if $(PYTHON_EXE) checks/frozen_record.py $(FROZEN_DAMAGED)/report.json --out $(FROZEN_DAMAGED)/frozen.csv \
-	  > $(FROZEN_DAMAGED)/record.log 2>&1; then \
-	  echo "frozen record, no nets_rerouted: FAIL, the record was written"; exit 1; fi
-	@grep -q 'FAIL, .* gives no nets_rerouted' $(FROZEN_DAMAGED)/record.log \
-	  || { echo "frozen record, no nets_rerouted: FAIL, it failed for another reason (log $(FROZEN_DAMAGED)/record.log)"; exit 1; }
-	@echo "frozen record, no nets_rerouted: PASS, the record failed as it must"
-
 # The released views that [[rebuilt]] compares are built ahead of the run; the hand-off folder, which
 # copies sign-off's power figures, follows it
-# The top's layout is the base's with the patch, so no stage synthesizes the new RTL: its netlist, which
-# sign-off's files.synth names, is a prerequisite here (release-8's sign-off of the top failed without it)
+# The synthesized netlist, which sign-off's files.synth names, is named here too
 signoff-top: top top-views $(TOP)/synth/lutmm.v \
   $(foreach suffix,ss ff tt,$(BUILD)/handoff_work/lutmm_$(suffix).lib $(BUILD)/handoff_work/lutmm_$(suffix)_early.lib)
 	-$(SIGNOFF) run signoff/lutmm.toml --record
@@ -126,8 +104,6 @@ signoff: tile top top-views
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-tile 2>&1 | tee $(BUILD)/signoff_runs/lutmm_tile.log; \
 	  $(MAKE) --no-print-directory signoff-top 2>&1 | tee $(BUILD)/signoff_runs/lutmm.log; \
-	  $(MAKE) --no-print-directory frozen-record 2>&1 | tee $(BUILD)/signoff_runs/frozen.log; \
-	  grep -q '^frozen record: PASS' $(BUILD)/signoff_runs/frozen.log || { echo "signoff: frozen record failed"; status=1; }; \
 	  $(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/signoff_runs/handoff.log; \
 	  grep -q '^handoff: MANIFEST' $(BUILD)/signoff_runs/handoff.log || { echo "signoff: handoff failed"; status=1; }; \
 	  release=""; \
@@ -145,8 +121,7 @@ signoff: tile top top-views
 	    echo "$$verdict" | grep -q '^SIGNOFF PASS' || status=1; \
 	  done; exit $$status
 
-# A release: the base from release 1.2's commit, the patch, sign-off with its figures recorded, the hand-off, the own checks
+# A release: every level from the checkout, sign-off with its figures recorded, the hand-off, the own checks
 # and the release bars at both levels
 release:
-	@$(MAKE) --no-print-directory base
 	@$(MAKE) --no-print-directory signoff RELEASE=1

@@ -86,9 +86,7 @@ check-spares-damaged: $(SLOW_LIBS)
 # then fail without the list, on each damaged list, on an unused spare untied and on a used spare's output
 # on a chain, each for its own reason, and on a list that is missing or has no header.
 SPARES_USED_DAMAGED := $(SPARES)/used
-# The made-up fix needs free spares in the sequencer cluster, which release 1.3's patch has used, so it
-# goes on release 1.2's top, the base
-SPARES_USED_ODB ?= $(BASE_TOP)/final.odb
+SPARES_USED_ODB ?= $(TOP)/final.odb
 SPARES_PATCHED := $(SPARES_USED_DAMAGED)/patched.odb
 SPARES_PATCH_LIST := $(SPARES_USED_DAMAGED)/used.tsv
 
@@ -142,10 +140,4 @@ check-spares-used-damaged: $(SLOW_LIBS)
 	@tail -n +2 $(SPARES_PATCH_LIST) > $(SPARES_USED_DAMAGED)/headless.tsv
 	$(call expect_used_failure,headless,$(SPARES_PATCHED),$(SPARES_USED_DAMAGED)/headless.tsv,[^ ]+ begins with)
 	@rm -f $(SPARES_PATCHED) $(SPARES_USED_DAMAGED)/untied.odb $(SPARES_USED_DAMAGED)/chain.odb
-	@echo "spares-used: release 1.3's top with damaged copies of its patch's list"
-	@awk -F '\t' '$$2 != "aoi22"' $(SPARES_USED_lutmm) > $(SPARES_USED_DAMAGED)/patch_missing.tsv
-	$(call expect_used_failure,patch-missing,$(SPARES_ODB_lutmm),$(SPARES_USED_DAMAGED)/patch_missing.tsv,not listed \(1\))
-	@{ cat $(SPARES_USED_lutmm); printf 'spare_sequencer_nor3_1\tnor3\tsequencer\tA=credit_stall Y=credit_stall_extra\n'; } \
-	  > $(SPARES_USED_DAMAGED)/patch_extra.tsv
-	$(call expect_used_failure,patch-extra,$(SPARES_ODB_lutmm),$(SPARES_USED_DAMAGED)/patch_extra.tsv,not used \(1\))
-	@echo "check-spares-used-damaged: PASS, the patched tops passed with their lists and failed each damaged case for its own reason"
+	@echo "check-spares-used-damaged: PASS, the patched top passed with its list and failed each damaged case for its own reason"

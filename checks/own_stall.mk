@@ -1,6 +1,6 @@
 # Credit stall cases at RTL and gate level
 
-.PHONY: check-stall-rtl check-stall-gate check-stall-damaged check-stall-damaged-gate
+.PHONY: check-stall-rtl check-stall-gate check-stall-damaged
 
 STALL := $(BUILD)/checks_sim/stall
 STALL_THREADS ?= 4
@@ -8,10 +8,8 @@ STALL_TOP_NETLIST ?= $(TOP)/final.v
 STALL_TILE_NETLIST ?= $(TILE)/final.v
 stall_run = $(PYTHON_EXE) checks/stall_run.py $(1) --libs "$(SLOW_LIBS)" --yosys $(YOSYS) --threads $(STALL_THREADS)
 
-# Release 1.2, whose STATUS has no CREDIT_STALL, and its final netlists, the base's
-STALL_BASE ?= $(BASE_COMMIT)
-STALL_BASE_TOP_NETLIST ?= $(BASE_TOP)/final.v
-STALL_BASE_TILE_NETLIST ?= $(BASE)/lutmm_tile/final.v
+# Release 1.2, whose STATUS has no CREDIT_STALL
+STALL_BASE ?= 8409ba1f6462536d0493a321781079a7871cda33
 
 # Run the stall cases on the RTL
 check-stall-rtl:
@@ -34,13 +32,3 @@ check-stall-damaged:
 	@grep -q '^stall run rtl: FAIL, the bench failed' $(STALL)/base_rtl.log \
 	  || { echo "stall run rtl, release 1.2's RTL: FAIL, the run stopped before the bench (log $(STALL)/base_rtl.log)"; exit 1; }
 
-# The same on release 1.2's final netlists, named by STALL_BASE_TOP_NETLIST and STALL_BASE_TILE_NETLIST
-check-stall-damaged-gate: $(SLOW_LIBS)
-	@for netlist in "$(STALL_BASE_TOP_NETLIST)" "$(STALL_BASE_TILE_NETLIST)"; do \
-	  test -n "$$netlist" -a -f "$$netlist" \
-	    || { echo "stall run gate, release 1.2's netlists: FAIL, no netlist '$$netlist'"; exit 1; }; done
-	$(call expect_sim_failure,$(STALL)/base_gate.log,stall run gate, \
-	  $(call stall_run,gate $(STALL_BASE_TOP_NETLIST) $(STALL_BASE_TILE_NETLIST)) --out $(STALL)/base_gate, \
-	  release 1.2's netlists)
-	@grep -q '^stall run gate: FAIL, the bench failed' $(STALL)/base_gate.log \
-	  || { echo "stall run gate, release 1.2's netlists: FAIL, the run stopped before the bench (log $(STALL)/base_gate.log)"; exit 1; }

@@ -16,9 +16,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan_en at 1 so that every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -158,9 +158,9 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
        sample them while they change.
      - serious
      - A clocked flop follows each reset synchronizer and alone forces the readies and pready, so they
-       change only after a clock edge. res_valid comes from the result port register, which clears
-       synchronously on the synchronizer's asserted level, so it too changes only after an edge. A
-       transfer at the first edge after rst_core_n falls is accepted and discarded.
+       change only after a clock edge. res_valid comes from the result port register, which clears on
+       the registered reset one edge later, so it too changes only after an edge, and all its flops clear
+       at the same edge. A transfer at the first edge after rst_core_n falls is accepted and discarded.
      - every top bench run checks that the handshake outputs change only at a clock edge, |run_core_reset|
        and |run_resets| assert the reset between edges, tile bench ``reset``
    * - R2-4. An APB reset during a pending load corrupts the core copies

@@ -243,10 +243,15 @@ the macro's hand-off Liberty views (see Timing views).
      - 2.0 ns
      - 2.0 ns
      - 3.0 ns
-   * - scan_en, scan_in, scan_out
+   * - scan_in, scan_out
      - clk_core (chain 215 on pclk)
      - 400 ps
      - 400 ps
+     - 3.0 ns
+   * - scan_en
+     - clk_core and pclk
+     - held at 0
+     - held at 0
      - 3.0 ns
 
 Sign-off of top-route-7 met every budget at SS, TT and FF in both modes with 5% OCV (setup +10.2 ps, hold

@@ -101,7 +101,7 @@ BUFx4_ASAP7_75t_R driver on every input and a 5 fF load on every output.
      - 1
      - east
      - 375 ps
-     - one cycle per result, 0 in core reset, from the result port register
+     - one cycle per result, 0 from the second clk_core edge of core reset, from the result port register
    * - res_data
      - out
      - LANES x 32 = 192
@@ -178,7 +178,7 @@ BUFx4_ASAP7_75t_R driver on every input and a 5 fF load on every output.
      - in
      - 1
      - west
-     - 400 ps
+     - 3.0 ns in shift
      - 0 in functional use
    * - scan_in
      - in
@@ -488,10 +488,12 @@ says that the order is free, the block gives the same result in either order.
        beat.
    * - rst_core_n falls during weight or activation transfers
      - A transfer at the first clk_core edge after the fall is accepted and discarded. From that edge the
-       readies and res_valid are 0, and every beat, pass and result in the core is dropped.
+       readies are 0, res_valid and res_data are 0 from the next one, and every beat, pass and result in
+       the core is dropped.
    * - rst_core_n falls while results are in flight
-     - No further result is delivered. A result already on res_valid before the first edge was delivered,
-       and the reset receiver must not return its credit.
+     - A result that the port register takes at the first edge after the fall is on res_valid for that
+       one cycle, and no result follows it. Every result on res_valid before the second edge was
+       delivered, and the reset receiver must not return its credit.
    * - rst_core_n during an APB access
      - The access completes normally. CREDIT_ERR, CREDIT_STALL and IDLE read 0 and RESULTS returns to 0 as
        the synchronizers follow.
@@ -539,8 +541,8 @@ given with its clock running.
      - First transfer after release
    * - rst_core_n
      - 4 clk_core cycles
-     - wt_n_ready, wt_s_ready, act_ready and res_valid are 0 from the first clk_core edge after the fall,
-       and res_data is 0
+     - wt_n_ready, wt_s_ready and act_ready are 0 from the first clk_core edge after the fall, res_valid
+       and res_data from the second
      - the readies rise at clk_core edge |core_release| after the rise, and a transfer can complete at
        the next edge
    * - presetn

@@ -562,8 +562,10 @@ Clocks, resets and modes
      - APB registers, holding flops, APB side of the crossings
 
 Timing holds at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF, with 25 ps setup and 8 ps hold
-uncertainty. The modes are func and shift. In shift both clocks run at 100 MHz, scan_en is 1 and every
-clock gate is open through its SE pin.
+uncertainty. The modes are func and shift. In func scan_en is held at 0. In shift both clocks run at
+100 MHz and scan_en is 1 while the chains shift, so every clock gate is open through its SE pin. scan_en
+is timed in shift alone, to every scan-enable and SE pin, against its budget of 3.0 ns at the top and
+3.5 ns at the tile.
 
 Reset synchronizers
 -------------------
@@ -571,21 +573,21 @@ Reset synchronizers
 Each reset input is asynchronous and active low. In its own domain it passes lutmm_reset_sync, two of the
 kit's asynchronous-reset flops followed by one ordinary flop. The output of that last flop (the core's
 core_reset, the APB side's apb_reset) is the registered reset. It rises at the first clock edge after the
-input falls and falls at the third edge after the input rises. The registered reset is the only reset
-used by the logic, with the one exception below, and it gates the readies at the west end and pready.
-Because it is a flop output, these outputs change only just after a clock edge, never in the middle of a
-cycle, so neighbours that are still running see a clean synchronous change. ASAP7's scan flops have no
-asynchronous reset, so every other flop uses a synchronous reset or none.
+input falls and falls at the third edge after the input rises. An input that falls within the ordinary
+flop's setup time before an edge is taken at that edge or at the next one, and that one flop's decision
+holds for its whole domain, so every edge given below then comes one edge later. The registered reset is
+the only reset used by the logic, and it gates the readies at the west end and pready. Because it is a
+flop output, these outputs change only just after a clock edge, never in the middle of a cycle, so
+neighbours that are still running see a clean synchronous change. ASAP7's scan flops have no
+asynchronous reset, so every flop but the synchronizers' uses a synchronous reset or none.
 
-The exception is the result port register at the east end. It clears on the core synchronizer's asserted
-level, the output of its second asynchronous stage, rather than on core_reset. That level is already 1
-in the cycle in which rst_core_n falls, so the register clears at the same first edge as the readies
-fall, and it drives res_valid and res_data with no gate. Cleared by core_reset, it would clear one edge
-later and res_valid would need a gate. The clear is synchronous, so res_valid still changes only just
-after an edge.
+The result port register at the east end clears on core_reset through its D pins, like the rest of the
+logic, so all of its flops take the reset at the same edge, the one after core_reset rises, and it drives
+res_valid and res_data with no gate.
 
-The handshake outputs wt_n_ready, wt_s_ready, act_ready and res_valid are 0 from the first clk_core edge
-after rst_core_n falls, and pready is 0 from the first pclk edge after presetn falls. A transfer that
+The handshake outputs wt_n_ready, wt_s_ready and act_ready are 0 from the first clk_core edge after
+rst_core_n falls, res_valid and res_data from the second, and pready is 0 from the first pclk edge after
+presetn falls. A transfer that
 completes at that first edge, where ready was still 1 in the cycle before, is accepted and discarded by
 the reset.
 

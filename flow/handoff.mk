@@ -5,8 +5,8 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 # Runs that the manifest names: the build's own, unless a release run names itself
-HANDOFF_TOP_RUN ?= patch-1
-HANDOFF_TILE_RUN ?= tile-spares-2
+HANDOFF_TOP_RUN ?= top-13
+HANDOFF_TILE_RUN ?= tile-13
 READBACK_THREADS ?= 2
 
 # The top's early and late views, a flat session a corner: corner, suffix
@@ -90,7 +90,6 @@ $(HANDOFF_WORK)/lutmm_spares.tsv: $(TOP)/final.odb checks/spares.tcl flow/spares
 HANDOFF_SOURCES := $(TOP)/final.gds $(TOP)/views/lutmm.lef $(TOP)/final.v $(TOP)/final.spef \
   $(TILE)/final.gds $(TILE)/views/lutmm_tile.lef $(TILE)/final.v $(TILE)/final.spef \
   $(HANDOFF_WORK)/lutmm_tile_spares.tsv $(HANDOFF_WORK)/lutmm_spares.tsv \
-  $(TOP)/patch_used.tsv $(TOP)/patch_nets.txt $(TOP)/patch_layers.tsv \
   $(foreach level,lutmm lutmm_tile,$(foreach suffix,ss ff tt,$(HANDOFF_WORK)/$(level)_$(suffix).lib)) \
   $(foreach suffix,ss ff tt,$(HANDOFF_WORK)/lutmm_$(suffix)_early.lib) \
   $(foreach level,lutmm lutmm_tile,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))

@@ -43,10 +43,21 @@ proc read_constraints {} {
   global design
   read_sdc constraints/$design.func.sdc
 
-  # Leave scan_en free in the flow so that shift paths get hold repair.
-  # Its setup belongs to the shift mode, which gives it 3.5 ns of a 10 ns period.
+  # Leave scan_en free in the flow so that shift paths get hold repair, and give its setup the bound
+  # that sign-off's shift mode times: the input delay of the shift constraints (3.0 ns at the top, 3.5 ns
+  # at the tile) in a 10 ns period, which is 12 clk_core periods, with hold at the launching edge. The
+  # functional mode holds scan_en at 0 and scan shift is the only mode in which it changes, so this
+  # multicycle path is the shift mode's own requirement; sign-off times the same paths there at 10 ns.
   unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  set scan_en_budget [dict get {lutmm 3000 lutmm_tile 3500} $design]
+  set_input_delay {*}[at_mean_arrival clk_core] -max $scan_en_budget [get_ports scan_en]
+  set_multicycle_path -setup 12 -from [get_ports scan_en] -to [get_clocks clk_core]
+  set_multicycle_path -hold 11 -from [get_ports scan_en] -to [get_clocks clk_core]
+  # scan_en also reaches the pclk flops of the top's last chain, which the shift constraints bound by
+  # their 10 ns maximum delay between the clocks, without clock latency
+  if {[llength [get_clocks -quiet pclk]]} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+  }
 
   set_dont_use $::kit_dont_use
   set_kit_parasitics

@@ -1,6 +1,6 @@
 # Top level rules
 
-.PHONY: base patch-layers check-patch-layers-damaged top-synth top-tile-views top-floorplan top-place top-picture top-cts top-route top top-views top-bumps
+.PHONY: top-synth top-tile-views top-floorplan top-place top-picture top-cts top-route top top-views top-bumps
 
 # The top's RTL list stands in design.json at the root, so redefine the synthesis rules that the
 # Makefile wrote for designs/lutmm.json; make warns that it overrides their recipes
@@ -53,71 +53,23 @@ TOP_SETTINGS := MIN_LAYER=M2 MAX_LAYER=M7 PLACE_DENSITY=0.60 TILE_LEF=$(TILE_LEF
   SLOW_LIBS="$(SLOW_LIBS) $(TILE_SLOW_LIB)" FAST_LIBS="$(FAST_LIBS) $(TILE_FAST_LIB)" \
   TOP_CHAINS=$(call package_value,TOP_CHAINS) TILE_CHAINS=$(call package_value,TILE_CHAINS)
 
-# Release 1.3 is a metal-only patch on release 1.2's layout
-# The base is release 1.2 built from its own sources at its commit, in a folder of its own and at the
-# same thread count. The tile and the top's stages up to fill are the base's, and the patch stage
-# rewires spares on the base's final database. make base must run first in a new build folder: it links
-# the base's kit, since a fresh copy of the kit would be newer than the base's tile and make would build
-# the tile again, and it copies the base's tile, which sign-off's [frozen] compares with the base's own.
-BASE_COMMIT := 8409ba1f6462536d0493a321781079a7871cda33
-BASE := $(BUILD)/base
-BASE_TOP := $(BASE)/lutmm
-BASE_STAGES := floorplan pins taps grid place detail_place cts global_route route route_repair eco fill
+TOP_STAGES := floorplan pins taps grid place detail_place
 
-$(BASE)/hash/source: FORCE
-	$(call content_hash,/dev/null,$(BASE_COMMIT) THREADS=$(THREADS))
-
-# Build the base from an archive of its commit, then link its tile in
-$(BASE_TOP)/final.odb: $(BASE)/hash/source
-	@echo "base: release 1.2 at $(BASE_COMMIT), $(THREADS) threads"
-	@rm -rf $(BASE)/source && mkdir -p $(BASE)/source
-	@git archive $(BASE_COMMIT) | tar -x -C $(BASE)/source
-	@$(MAKE) --no-print-directory -C $(BASE)/source BUILD=$(abspath $(BASE)) THREADS=$(THREADS) tile top \
-	  > $(BASE)/build.log 2>&1 || { tail -30 $(BASE)/build.log; exit 1; }
-	@grep -E '^(synthesis|checkpoint|worst|gds:|views:)' $(BASE)/build.log || true
-	@if [ -e $(BUILD)/kit ] && [ ! -L $(BUILD)/kit ]; then echo "base: $(BUILD)/kit is a folder of its own"; exit 1; fi
-	@ln -sfn base/kit $(BUILD)/kit
-	@for folder in lutmm_tile lutmm_tile_abstract; do rm -rf $(BUILD)/$$folder; cp -a $(BASE)/$$folder $(BUILD)/$$folder; done
-	@echo "base: $(BUILD)/kit links the base's kit; $(BUILD)/lutmm_tile and $(BUILD)/lutmm_tile_abstract are copies of the base's"
-
-base: $(BASE_TOP)/final.odb
-
-# The top's stages up to fill, from the base
-$(foreach stage,$(BASE_STAGES),$(eval $(TOP)/$(stage).odb: $(BASE_TOP)/final.odb ; \
-  @mkdir -p $(TOP)/logs $(TOP)/reports && cp -p $(BASE_TOP)/$(stage).odb $$@))
-
-# The patch on the base's final database, then the final stage
-PATCH_SETTINGS := $(TOP_SETTINGS) PATCH_BASE=$(BASE_TOP)/final.odb PATCH_KEEP_LAYERS="M6 M7"
-$(eval $(call stage_rules,lutmm,patch,$(BASE_TOP)/final.odb,$(PATCH_SETTINGS)))
-$(eval $(call stage_rules,lutmm,final,$(TOP)/patch.odb,$(TOP_SETTINGS)))
-$(TOP)/patch.odb $(TOP)/final.odb: $(TILE_VIEWS)
-$(TOP)/patch_used.tsv: $(TOP)/patch.odb ;
-
-# Compare the base's and the patched GDS layer by layer; fail where a placed cell differs
-$(TOP)/patch_layers.tsv: $(BASE_TOP)/final.gds $(TOP)/final.gds flow/patch_layers.py
-	@echo "layers of the patch"
-	@env FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -zz -r flow/patch_layers.py -rd design=lutmm -rd base_gds=$(BASE_TOP)/final.gds \
-	  -rd patched_gds=$(TOP)/final.gds -rd out_file=$@.new > $(TOP)/logs/patch_layers.log 2>&1 \
-	  || { tail -5 $(TOP)/logs/patch_layers.log; exit 1; }
-	@grep -E '^layers: (placed|PASS|FAIL)' $(TOP)/logs/patch_layers.log
-	@mv $@.new $@
-
-patch-layers: $(TOP)/patch_layers.tsv
-
-# The comparison must fail on a patched GDS with one placed cell moved
-PATCH_LAYERS_DAMAGED := $(BUILD)/checks_patch
-check-patch-layers-damaged: $(BASE_TOP)/final.gds $(TOP)/final.gds
-	@mkdir -p $(PATCH_LAYERS_DAMAGED)
-	@env $(KLAYOUT) -zz -r flow/patch_layers.py -rd design=lutmm -rd move_one=1 -rd base_gds=$(TOP)/final.gds \
-	  -rd patched_gds=$(PATCH_LAYERS_DAMAGED)/moved.gds -rd out_file=/dev/null > $(PATCH_LAYERS_DAMAGED)/move.log 2>&1 \
-	  || { tail -5 $(PATCH_LAYERS_DAMAGED)/move.log; echo "patch layers, one cell moved: FAIL, the damage did not apply"; exit 1; }
-	$(call expect_sim_failure,$(PATCH_LAYERS_DAMAGED)/damaged.log,layers, \
-	  env FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -zz -r flow/patch_layers.py -rd design=lutmm -rd base_gds=$(BASE_TOP)/final.gds \
-	  -rd patched_gds=$(PATCH_LAYERS_DAMAGED)/moved.gds -rd out_file=$(PATCH_LAYERS_DAMAGED)/layers.tsv,one cell moved)
-
-# The spare check and the hand-off's spare list take the patch's list of used spares
-SPARES_USED_lutmm ?= $(TOP)/patch_used.tsv
-
+$(eval $(call stage_rules,lutmm,floorplan,$(TOP)/synth/lutmm.v,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,pins,$(TOP)/floorplan.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,taps,$(TOP)/pins.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,grid,$(TOP)/taps.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,place,$(TOP)/grid.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,detail_place,$(TOP)/place.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,cts,$(TOP)/detail_place.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,global_route,$(TOP)/cts.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,route,$(TOP)/global_route.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,route_repair,$(TOP)/route.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,eco,$(TOP)/route_repair.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,fill,$(TOP)/eco.odb,$(TOP_SETTINGS)))
+$(eval $(call stage_rules,lutmm,final,$(TOP)/fill.odb,$(TOP_SETTINGS)))
+TOP_STAGES += cts global_route route route_repair eco fill final
+$(foreach stage,$(TOP_STAGES),$(eval $(TOP)/$(stage).odb: $(TILE_VIEWS)))
 
 # The top's GDS merges the tile's signed-off layout
 $(eval $(call gds_rules,lutmm,-rd macro_lefs=$(TILE_LEF) -rd macro_gds=$(TILE)/final.gds))

@@ -1,8 +1,8 @@
 # The tile's timing views, one Liberty file a corner from flat timing of its final netlist and parasitics
 # (flow/lutmm_tile/timing_views.tcl). The top's flow and sign-off read them for the sixteen tiles. The
 # rule names the flow's files, since checks/flat/load.tcl would otherwise take sign-off's exports where a
-# run has left them. The Liberty copies are order-only: they follow the kit, and a fresh copy in a build
-# folder that links the base's tile must not rebuild the base's views.
+# run has left them. The Liberty copies are order-only: they follow the kit by date, and a
+# fresh copy of the kit must not rebuild the views.
 
 TILE_VIEW_THREADS ?= 4
 

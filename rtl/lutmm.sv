@@ -58,7 +58,6 @@ module lutmm
   localparam int PAIRS = COLUMNS / 2;
 
   logic                                    core_reset;
-  logic                                    port_clear;
   logic                                    apb_reset;
   logic                                    port_hold;
 
@@ -123,15 +122,13 @@ module lutmm
   lutmm_reset_sync u_core_reset (
     .clk   (clk_core),
     .rst_n     (rst_core_n),
-    .rst_q     (core_reset),
-    .rst_early (port_clear)
+    .rst_q     (core_reset)
   );
 
   lutmm_reset_sync u_apb_reset (
     .clk   (pclk),
     .rst_n     (presetn),
-    .rst_q     (apb_reset),
-    .rst_early ()
+    .rst_q     (apb_reset)
   );
 
   // Sequence the planes
@@ -258,7 +255,6 @@ module lutmm
   lutmm_spine u_spine (
     .clk_core   (clk_core),
     .core_reset (core_reset),
-    .port_clear (port_clear),
     .part_valid (part_valid),
     .part_data  (part_data),
     .res_valid  (res_valid),

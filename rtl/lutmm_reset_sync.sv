@@ -3,8 +3,7 @@
 module lutmm_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_q,
-  output logic rst_early
+  output logic rst_q
 );
 
   logic [1:0] sync_stage;
@@ -17,11 +16,6 @@ module lutmm_reset_sync (
       sync_stage <= {sync_stage[0], 1'b0};
     end
   end
-
-  // Offer the asserted level for far port registers
-  // It asserts at once and releases one edge ahead of rst_q, so a register that clears on it clears at
-  // the same edge as the logic and needs no gate behind it.
-  assign rst_early = sync_stage[1];
 
   // Register the reset used by the logic
   always_ff @(posedge clk) begin

@@ -5,7 +5,6 @@ module lutmm_spine
 (
   input  logic                                    clk_core,
   input  logic                                    core_reset,
-  input  logic                                    port_clear,
 
   // tile output registers
   input  logic [TILES-1:0]                        part_valid,
@@ -73,7 +72,6 @@ module lutmm_spine
   lutmm_spine_port u_port (
     .clk_core    (clk_core),
     .core_reset  (core_reset),
-    .port_clear  (port_clear),
     .total_valid (total_valid),
     .total_data  (total_data),
     .res_valid   (res_valid),

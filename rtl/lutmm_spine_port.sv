@@ -5,7 +5,6 @@ module lutmm_spine_port
 (
   input  logic                               clk_core,
   input  logic                               core_reset,
-  input  logic                               port_clear,
 
   // total of sixteen tiles
   input  logic                               total_valid,
@@ -20,11 +19,11 @@ module lutmm_spine_port
   logic [LANES-1:0][RESULT_W-1:0]    data_q;
 
   // Register the result
-  // The data is cleared without a valid, so the port reads 0 between results. port_clear is the reset
-  // synchronizer's asserted level, so both registers clear at the first edge after rst_core_n falls and
-  // drive the port with no gate behind them.
+  // The data is cleared without a valid, so the port reads 0 between results. Both registers clear on
+  // core_reset, the registered reset, so all of them take the reset at the same edge, the one after
+  // core_reset rises, and drive the port with no gate behind them.
   always_ff @(posedge clk_core) begin
-    if (core_reset || port_clear) begin
+    if (core_reset) begin
       valid_q <= 1'b0;
     end else begin
       valid_q <= total_valid;
@@ -33,7 +32,7 @@ module lutmm_spine_port
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     always_ff @(posedge clk_core) begin
-      if (!total_valid || port_clear) begin
+      if (!total_valid || core_reset) begin
         data_q[lane] <= '0;
       end else begin
         data_q[lane] <= RESULT_W'($signed(total_data[lane]));

@@ -78,7 +78,7 @@ reason = "the interface ignores pprot, and no writable field lies in bytes 2 and
 # Crossings between pclk and clk_core, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["credit_error", "idle", "u_config_crossing.clear_ack_q", "u_config_crossing.clear_request_q", "u_config_crossing.load_ack_q", "u_config_crossing.load_request_q", "u_config_crossing.results_gray_q"]
+from = ["credit_error", "credit_stall", "idle", "u_config_crossing.clear_ack_q", "u_config_crossing.clear_request_q", "u_config_crossing.load_ack_q", "u_config_crossing.load_request_q", "u_config_crossing.results_gray_q"]
 reason = "the four-phase request and acknowledge flags, the status flags and the Gray-coded RESULTS count, each bit into a two-flop synchronizer (lutmm_sync), as the specification's Configuration and Status sections give"
 
 [[crossing]]
@@ -89,26 +89,14 @@ reason = "holding flops written in the pclk domain only while the load request a
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset.rst_early", "u_apb_reset.sync_stage"]
+to = ["u_apb_reset.sync_stage"]
 reason = "presetn asserts asynchronously and is released through the APB reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["port_clear", "u_core_reset.sync_stage"]
-reason = "rst_core_n asserts asynchronously and is released through the core reset synchronizer; its asserted level also clears the result port register at once, so that res_valid and res_data fall without a clock (specification, Core reset alone)"
-
-# STATUS.CREDIT_STALL's flag and its synchronizer, built from spares in metal alone
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_sequencer_flop_1"]
-reason = "the sticky CREDIT_STALL flag (the sequencer cluster's spare flop) into a two-flop synchronizer of its own (the crossing cluster's two spare flops), as the specification's Credits and Late changes sections give; the patch stage picks these spares and lists them in its used list"
-
-# Release 1.3 is a metal-only fix on release 1.2's layout, which make base rebuilds from its commit
-[frozen]
-start = "build/base/lutmm/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "the change request STATUS.CREDIT_STALL came after tape-out of release 1.2, so only wiring and vias may change (specification, Late changes)"
+to = ["u_core_reset.sync_stage"]
+reason = "rst_core_n asserts asynchronously and is released through the core reset synchronizer; the logic, the result port register included, takes both edges from its registered output, core_reset (specification, Reset synchronizers)"
 
 # Power in the steady window of the sustained 1-bit workload; the feed points come from signoff/lutmm.power.toml
 [power]

@@ -22,14 +22,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the floorplan stage swaps every flop for SDFHx1 and placement stitches the chains, whose ports the RTL leaves unused"
 
-# Release 1.3 changes the top alone: the tile is release 1.2's, which make base rebuilds from its commit.
-# The start is the base's DEF, which its final stage writes beside the database: sign-off takes a start
-# database of the same bytes as the final one for the final layout itself and does not run the check.
-[frozen]
-start = "build/base/lutmm_tile/final.def"
-keep = ["netlist", "placement", "base_layers", "clock_tree"]
-reason = "the change request STATUS.CREDIT_STALL is made in the top's metal alone, and the tile is not touched (specification, Late changes)"
-
 # Port budgets in the functional mode, derived from the top's in the specification's timing budget table
 [[timing.port]]
 name = ["wt_valid", "wt_plane", "wt_scale", "wt_zero"]
