@@ -566,7 +566,7 @@ The buffer that receives the results must meet these rules:
 For one result per cycle at B = 1 the credit limit, and so the buffer, must cover the credit round trip of
 |credit_trip|. D is the number of cycles from the edge at which the buffer first samples a result to the
 edge at which it presents that result's credit, 0 when it raises res_credit in the same cycle. At B bits
-the limit needs (17 + D) / B entries, rounded up.
+the round trip is 16 + B + D cycles, and full rate needs CREDITS >= 1 + (16 + D) / B, rounded up.
 
 Loading a configuration
 =======================
@@ -578,16 +578,18 @@ Software loads B, P and the credit limit in this order:
 2. Let the macro reach a vector boundary. Send every beat of the vector in progress, and no beat of a
    vector that needs the new values. Let the accumulation buffer return its credits.
 3. Write 1 to CONTROL.LOAD with pstrb[0] = 1. The write fails with PSLVERR if a load is still pending.
-4. Read STATUS until LOAD_PENDING is 0. The load happens once the sequencer is idle, and LOAD_PENDING
-   falls |load_time| after the LOAD write when the sequencer is already idle.
+4. Read STATUS until LOAD_PENDING is 0. The load happens once the sequencer is idle. When the sequencer
+   is already idle, LOAD_PENDING falls at pclk edge W + |load_time|, where W is the edge that completes
+   the LOAD write.
 5. Only then send the first activation beat and the first weight beat of a vector that uses the new
    configuration.
 
 Beats that you send between steps 3 and 4 may run under either configuration, so the order of steps 4 and
 5 is what keeps a vector on one configuration. Full rate at B = 1 also needs at least |p_min| passes per
 vector. To clear a credit error, write 1 to CONTROL.CLEAR_ERR, read STATUS until CLEAR_PENDING is 0, and
-read CREDIT_ERR again. RESULTS counts the results delivered since the last core reset and wraps at 2^32.
-It counts each result two clk_core cycles after its res_valid, which no read can see.
+read CREDIT_ERR again. CLEAR_PENDING falls at pclk edge W + |load_time| after a CLEAR_ERR write that
+completes at W, whether or not passes run. RESULTS counts the results delivered since the last core reset
+and wraps at 2^32. It counts each result two clk_core cycles after its res_valid, which no read can see.
 
 Scan
 ====

@@ -161,7 +161,8 @@ BUFx4_ASAP7_75t_R driver on every input and a 5 fF load on every output.
      - 32
      - west
      - 2.0 ns
-     - 0 except in the access phase of a read
+     - 0 except in the access phase of a read and in an access held open through an APB reset, where
+       it has no meaning until pready is 1
    * - pready
      - out
      - 1
@@ -173,7 +174,8 @@ BUFx4_ASAP7_75t_R driver on every input and a 5 fF load on every output.
      - 1
      - west
      - 2.0 ns
-     - 0 except in the access phase of a failing access
+     - 0 except in the access phase of a failing access and in an access held open through an APB
+       reset, where it has no meaning until pready is 1
    * - scan_en
      - in
      - 1
@@ -232,8 +234,10 @@ A weight beat carries one plane of one pass for all eight tiles of its row. Each
 and ready, and the block pairs the rows' beats in order, the n-th north beat with the n-th south beat. A
 pass takes B beats on each row, the most significant plane first. The scale and zero fields are read only
 from the first beat of a pass and are ignored on the other B - 1. A vector takes P passes, so you send
-P x B beats on each row per vector, where B and P are the configuration in force in the core. The ready of
-a row falls when three of its beats wait for the other row, for a bank or for a credit.
+P x B beats on each row per vector, where B and P are the configuration in force in the core. A row's
+beats wait for the other row, for a bank or for a credit. A row's ready is 0 in the cycle after an edge
+when the row's beats accepted before that edge and not issued by it, plus 1 if the ready was 1 in the
+cycle before, reach READY_LIMIT = 3.
 
 Activations
 -----------
@@ -257,7 +261,8 @@ for a result delivered before or during a core reset.
 At B = 1 the block delivers one result per cycle when each vector has at least |p_min| passes, when the
 activation and weight beats arrive at one per cycle, and when the credit limit is at least 17 + D, where D
 is the receiver's credit delay defined in the Coaming-LUTMM specification, Credits. With fewer passes
-per vector it delivers P results every 66 cycles, 0.99 per cycle at 65 passes.
+per vector, a vector takes max(64, (P x B + 66) / 2) cycles on average with every source at full rate,
+which gives 0.99 results per cycle at 65 passes.
 
 APB4 registers
 ==============
@@ -366,10 +371,13 @@ ends its access phase, unless it fails. Unused bits read 0 and are ignored on a 
 
 BITS, PASSES and CREDITS are reset by presetn. The STATUS bits CREDIT_ERR, IDLE and CREDIT_STALL and the
 RESULTS count live in the core, are reset by rst_core_n only, and reach the pclk domain through
-synchronizers, two to three pclk cycles late. RESULTS counts a result two clk_core cycles after its res_valid, which no read
-can see. RESULTS crosses in Gray code, so a read during counting returns a recent count,
-but a read in the first pclk cycles after a core reset may return a mixed value, because the reset
-changes several bits at once.
+synchronizers. A change of one of these bits in the core reaches STATUS at the second or third pclk
+edge after it, and a read returns STATUS as it is in the read's setup phase. RESULTS counts a result two
+clk_core cycles after its res_valid, which no read can see, and its Gray copy takes the count one
+clk_core edge later. The count then reaches RESULTS at the second or third pclk edge after that edge,
+and a read returns RESULTS as it is in the read's setup phase. RESULTS crosses in Gray code, so a read
+during counting returns a recent count, but a read in the first pclk cycles after a core reset may return
+a mixed value, because the reset changes several bits at once.
 
 CREDIT_STALL tells software whether the accumulation buffer's credits ever throttled the engine. It is set
 in each clk_core cycle in which the sequencer holds the first plane of a pass only for lack of credit:
@@ -385,11 +393,11 @@ send traffic after a core reset if the bit is to record the buffer's credits alo
 The bit stays 1 until a successful CLEAR_ERR reaches the core (the same clear as for CREDIT_ERR) or a core
 reset. A stall in the cycle of the clear keeps it at 1, so it reads 0 after a clear only if no stall came
 in that cycle or later. The core reset clears it with the rest of the core state, at the second clk_core
-edge after rst_core_n falls. CREDIT_STALL has a two-flop synchronizer of its own into the pclk domain, so
-a read sees a change two to three pclk cycles late, as for CREDIT_ERR. A read in a core reset shorter than
-that may therefore still return 1. An APB reset leaves the bit unchanged. The synchronizer flops of
-CREDIT_ERR, IDLE and CREDIT_STALL have no reset, so after power-up STATUS bits 2 to 4 are known once both
-clocks have run for three pclk cycles with rst_core_n low.
+edge after rst_core_n falls. CREDIT_STALL has a two-flop synchronizer of its own into the pclk domain,
+and a change reaches STATUS at the second or third pclk edge after it, as for CREDIT_ERR. A read in a
+core reset shorter than that may therefore still return 1. An APB reset leaves the bit unchanged. The
+synchronizer flops of CREDIT_ERR, IDLE and CREDIT_STALL have no reset, so after power-up STATUS bits 2 to
+4 are known once both clocks have run for three pclk cycles with rst_core_n low.
 
 Failing accesses
 ----------------
@@ -399,7 +407,9 @@ An access fails with pslverr = 1 in its access phase in these cases:
 * the offset is not one of the seven above (misaligned offsets included), for a read or a write,
 * a write to ID, STATUS or RESULTS,
 * a write to BITS or PASSES whose merged value is not allowed,
-* a write to CONTROL that sets LOAD while LOAD_PENDING is 1, or sets CLEAR_ERR while CLEAR_PENDING is 1.
+* a write to CONTROL that sets LOAD while LOAD_PENDING is 1, or sets CLEAR_ERR while CLEAR_PENDING is 1,
+  where the flags as they are in the write's setup phase decide (for an access held open through an APB
+  reset, as they are in its last cycle with pready = 0).
 
 A failing access changes nothing and reads 0, and a failing CONTROL write starts neither request. For a
 write, bytes whose pstrb bit is 0 keep their old value, and the checks apply to the merged value. LOAD and
@@ -413,9 +423,13 @@ core reset sets to B = 1, P = 1 and a credit limit of 0. A successful write of L
 registers into holding flops and sets LOAD_PENDING. The core loads its copies from the holding flops at
 the first cycle in which its sequencer is idle, which requires a vector boundary, every credit returned
 and no pass in flight. Beats waiting in the weight FIFOs do not block the load. The new configuration
-applies from the next vector's first pass. LOAD_PENDING falls when the handshake has returned to idle,
-|load_time| after the LOAD write when the sequencer was already idle. You must wait for LOAD_PENDING = 0
-before you send any beat of a vector that needs the new values.
+applies from the next vector's first pass. LOAD_PENDING falls when the handshake has returned to idle.
+When the sequencer was already idle, it falls at pclk edge W + |load_time|, where W is the edge that
+completes the LOAD write. A read returns the flag as it is in its setup phase, so a STATUS read whose
+setup phase starts at W + 4 returns 1 and one whose setup phase starts at W + 5 or later returns 0.
+After a CLEAR_ERR write that completes at W, CLEAR_PENDING falls at the same edge and reads in the same
+way, whether or not passes run, because the clear does not wait for the sequencer. You must wait for
+LOAD_PENDING = 0 before you send any beat of a vector that needs the new values.
 
 Requests that meet
 ==================
@@ -448,8 +462,10 @@ says that the order is free, the block gives the same result in either order.
        configuration. Beats that you sent before LOAD_PENDING fell may therefore run under either
        configuration, so do not send them early.
    * - Credit while the count equals the credit limit
-     - The count falls, and the next first plane can issue in the cycle after. The planes of a pass already
-       started never wait for a credit.
+     - A first plane waiting at the limit issues in the cycle in which the credit reaches the sequencer,
+       at the third clk_core edge after the edge that samples res_credit, and the count is unchanged.
+       With no first plane waiting the count falls. The planes of a pass already started never wait for
+       a credit.
    * - Credit and the issue of a first plane in one cycle
      - Both count, and the count is unchanged.
    * - Credit with no result outstanding in the cycle of a first plane's issue
@@ -481,8 +497,8 @@ says that the order is free, the block gives the same result in either order.
    * - First beat of a vector while no bank is free
      - act_ready is 0 until the bank of vector v - 2 becomes free. Beats inside a vector are not held.
    * - Weight beat on one row only
-     - The beat waits. No plane issues until the other row has a beat, and a row's ready falls when three
-       of its beats wait.
+     - The beat waits. No plane issues until the other row has a beat, and the row's ready falls as given
+       in Weights.
    * - Weight beats and activation beats of one vector, in any relative order
      - The order is free. The first plane of a vector issues once its bank is full and both rows have a
        beat.
@@ -545,7 +561,8 @@ given with its clock running.
        the next edge
    * - presetn
      - 4 pclk cycles, with clk_core running
-     - pready is 0 from the first pclk edge after the fall, and prdata and pslverr are 0
+     - pready is 0 from the first pclk edge after the fall, and prdata and pslverr are 0, except in an
+       access held open through the reset, where they have no meaning until pready is 1
      - pready rises at pclk edge |apb_release| after the rise, and an access can complete at the next
        edge
 

@@ -23,7 +23,7 @@ specification, and the chip-level requirements in the Coaming-LUTMM integration 
 .. |credit_trip| replace:: 17 cycles plus the accumulation buffer's delay D
 .. |core_release| replace:: 5
 .. |apb_release| replace:: 3
-.. |load_time| replace:: 9 pclk cycles
+.. |load_time| replace:: 5
 .. |tile_cells| replace:: 31,553
 .. |tile_flops| replace:: 5,492
 .. |top_cells| replace:: 17,990
@@ -406,9 +406,10 @@ reset. A beat accepted at edge w is counted by the sequencer from w + 1. The cou
 not issued is kept at most READY_LIMIT = 3 on each row. A beat issued at i is popped from the tile FIFO
 at i + 3, so at most three issued beats wait for their pop. The two bounds are never reached together.
 An exhaustive search of one row's ready, issue and pop timing under this rule finds at most five beats
-in the FIFO, so WT_FIFO_DEPTH is 5. The ready is computed one cycle ahead from the count, the beat
-already landed and the ready itself, so it stays at 1 when both rows and the issue run at full rate. A
-tile assertion fires on a write into a full FIFO or a pop of an empty one.
+in the FIFO, so WT_FIFO_DEPTH is 5. A row's ready is 0 in the cycle after an edge when the row's beats
+accepted before that edge and not issued by it, plus 1 if the ready was 1 in the cycle before, reach
+READY_LIMIT = 3. The ready therefore stays at 1 when both rows and the issue run at full rate. A tile
+assertion fires on a write into a full FIFO or a pop of an empty one.
 
 Issue
 -----
@@ -470,8 +471,8 @@ ends. Let vector v - 1 issue its last plane at edge i. Its bank becomes free at 
 vector v + 1 reaches the bus at i + 3, the 64th at i + 66, and the first issue of v + 1 is possible at
 i + 67. Vector v issues from i + 1, so it must take at least 66 cycles. Full rate therefore needs
 P x B >= |p_min| with activation beats arriving at one per cycle, and at B = 1 the minimum number of
-passes per vector is |p_min|. Below it the block produces P results every 66 cycles at B = 1. The top
-bench measures one result per cycle at 66 passes and 0.99 at 65.
+passes per vector is |p_min|. Below it a vector takes max(64, (P x B + 66) / 2) cycles on average with
+every source at full rate. The top bench measures one result per cycle at 66 passes and 0.99 at 65.
 
 Credits
 -------
@@ -497,11 +498,14 @@ change request and is built in metal alone from spare cells (Late changes).
 
 Let D be the number of cycles from the edge at which the buffer first samples res_valid of a result to
 the edge at which it presents that result's credit, 0 for a buffer that raises res_credit in the same
-cycle as res_valid. An issue at edge i reaches the port register at i + 13, its credit is landed at i +
-14 + D and reaches the sequencer at i + 16 + D. A credit present at the sequencer already opens an issue
-in the same cycle, so the next issue that it allows is at i + 17 + D. The credit round trip is
-|credit_trip|, as the top bench measures. Full rate at B = 1 therefore needs CREDITS >= 17 + D, and at
-B bits CREDITS >= (17 + D) / B, rounded up. The limit field holds 255, which covers any D up to 238.
+cycle as res_valid. At B = 1, a pass issued at edge i reaches the port register at i + 13, its credit is
+landed at i + 14 + D and reaches the sequencer at i + 16 + D. A credit present at the sequencer already
+opens an issue in the same cycle, so the next first plane that it allows issues at i + 17 + D. The
+credit round trip is |credit_trip|, as the top bench measures at B = 1. At B bits the credit is taken
+at the pass's first plane and the result reaches the port 13 cycles after its last plane, B - 1 cycles
+later, so the round trip is 16 + B + D cycles. A first plane issues every B cycles at full rate, which
+therefore needs CREDITS >= 1 + (16 + D) / B, rounded up (17 + D at B = 1). The limit field holds 255,
+which covers any D up to 238.
 
 Configuration
 =============
@@ -521,9 +525,17 @@ The core loads its copies only when the sequencer is idle, which means all of th
 Weight beats in the tile FIFOs and activation beats in the banks do not count, so they never block a
 load. No plane issues in the cycle of a load. A loaded configuration applies from the next vector's first
 pass, and a vector always runs with one configuration. The status bit LOAD_PENDING is 1 from the write of
-LOAD until the handshake has returned to idle in both domains. When the sequencer is already idle it
-falls |load_time| after the write. Reads at pclk edges 6 to 8 after the write return 1, and a read at
-edge 9 returns 0.
+LOAD until the handshake has returned to idle in both domains.
+
+Let W be the pclk edge that completes the LOAD write. When the sequencer is already idle, the request
+rises at W, the acknowledge is seen in the pclk domain at W + 2, the request falls at W + 3 and the
+acknowledge is seen low at W + 5, so LOAD_PENDING falls at pclk edge W + |load_time|. The core raises or
+drops its acknowledge at most three clk_core cycles after a change of the request reaches it, its
+synchronizer's extra cycle included, and the constraints hold each crossing path to 833 ps. The
+acknowledge therefore reaches the pclk synchronizer between 1.7 and 4.2 ns after the pclk edge that
+changed the request, that synchronizer never takes its extra cycle, and the fall stays at
+W + |load_time| at every phase of the two clocks. A read returns the flag as it is in its setup phase, so a read whose setup phase starts at
+W + 4 returns 1 and one whose setup phase starts at W + 5 or later returns 0.
 
 The crossing follows these rules:
 
@@ -538,11 +550,14 @@ The crossing follows these rules:
   raised when the core leaves reset completes after it, with the LOAD's values.
 
 CLEAR_ERR uses a second four-phase request of the same form, and the core clears CREDIT_ERR when it sees
-the request, and clears CREDIT_STALL with it. CREDIT_ERR and IDLE pass two-flop synchronizers into the
-pclk domain, and CREDIT_STALL passes a two-flop synchronizer of its own. RESULTS counts the
-res_valid cycles in the core in binary, is converted to Gray code in a register, synchronized bit by bit
-and converted back. Two registers carry each result event from the east end of the spine to the counter
-at the west end, so RESULTS counts a result two cycles after its res_valid, which no APB read can see.
+the request, and clears CREDIT_STALL with it. The core acknowledges the clear without waiting for the
+sequencer, so CLEAR_PENDING falls at pclk edge W + |load_time|, with W the edge that completes the
+CLEAR_ERR write, whether the sequencer is busy or idle, and a read returns it as it does LOAD_PENDING.
+CREDIT_ERR and IDLE pass two-flop synchronizers into the pclk domain, and CREDIT_STALL passes a two-flop
+synchronizer of its own. RESULTS counts the res_valid cycles in the core in binary, is converted to Gray
+code in a register, synchronized bit by bit and converted back. Two registers carry each result event
+from the east end of the spine to the counter at the west end, so RESULTS counts a result two cycles
+after its res_valid, which no APB read can see.
 
 Clocks, resets and modes
 ========================
@@ -1281,9 +1296,9 @@ Figures
 =======
 
 Each figure below is defined once and used by name in all the Coaming-LUTMM documents. Every figure is
-measured by the run named, except for one kind of estimate. The tile port budgets are derived from the
-top's port budgets and the planned placement, and stay estimates until flat timing of the routed top
-measures them.
+measured by the run named, except the LOAD_PENDING edge, which is derived from the handshake
+(Configuration), and one kind of estimate. The tile port budgets are derived from the top's port budgets
+and the planned placement, and stay estimates until flat timing of the routed top measures them.
 
 .. list-table::
    :header-rows: 1
@@ -1295,7 +1310,8 @@ measures them.
    * - Minimum passes per vector for full rate at B = 1
      - |p_min|
      - |run_workload| and |run_below|
-   * - Credit round trip, issue to the next issue that its credit allows
+   * - Credit round trip at B = 1, first plane to the next first plane that its credit allows (16 + B + D
+       cycles at B bits)
      - |credit_trip|
      - |run_credits|
    * - clk_core edge after rst_core_n rises at which the readies rise
@@ -1304,9 +1320,10 @@ measures them.
    * - pclk edge after presetn rises at which pready rises
      - |apb_release|
      - |run_apb_reset|
-   * - LOAD_PENDING high time once the sequencer is idle
+   * - pclk edge after the edge that completes a LOAD write at which LOAD_PENDING falls, with the
+       sequencer idle
      - |load_time|
-     - |run_config|
+     - derived from the handshake (Configuration)
    * - Cells in one tile
      - |tile_cells|
      - tile synthesis
