@@ -270,7 +270,7 @@ design's LANES = 6. Tile bench runs are named by their ``+test`` argument.
      - check-targets counted every DFFHQN flop as one left without a scan twin, so the 32 plain spare flops
        of a tile failed it in CI.
      - high
-     - checks/targets.tcl leaves out flops named spare_; the spare check judges them (in no chain).
+     - checks/targets.tcl leaves out flops named ``spare_*``; the spare check judges them (in no chain).
      - ``make check-targets check-targets-damaged`` on tile-spares-2's placed database; ``make check-spares``
    * - E-3. The spare check, the hand-off lists and the tile's reach were missing
      - The specification named a check and lists that did not exist, and the tile's 40 µm reach rested

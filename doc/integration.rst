@@ -584,16 +584,16 @@ Software loads B, P and the credit limit in this order:
    vector that needs the new values. Let the accumulation buffer return its credits.
 3. Write 1 to CONTROL.LOAD with pstrb[0] = 1. The write fails with PSLVERR if a load is still pending.
 4. Read STATUS until LOAD_PENDING is 0. The load happens once the sequencer is idle. When the sequencer
-   is already idle, LOAD_PENDING falls at pclk edge W + |load_time|, where W is the edge that completes
-   the LOAD write.
+   is already idle, LOAD_PENDING falls at pclk edge W + |load_time| (W + 7 at the latest), where W is
+   the edge that completes the LOAD write.
 5. Only then send the first activation beat and the first weight beat of a vector that uses the new
    configuration.
 
 Beats that you send between steps 3 and 4 may run under either configuration, so the order of steps 4 and
 5 is what keeps a vector on one configuration. Full rate at B = 1 also needs at least |p_min| passes per
 vector. To clear a credit error, write 1 to CONTROL.CLEAR_ERR, read STATUS until CLEAR_PENDING is 0, and
-read CREDIT_ERR again. CLEAR_PENDING falls at pclk edge W + |load_time| after a CLEAR_ERR write that
-completes at W, whether or not passes run. RESULTS counts the results delivered since the last core reset
+read CREDIT_ERR again. CLEAR_PENDING falls at pclk edge W + |load_time| (W + 7 at the latest) after a
+CLEAR_ERR write that completes at W, whether or not passes run. RESULTS counts the results delivered since the last core reset
 and wraps at 2^32. It counts each result two clk_core cycles after its res_valid, which no read can see.
 
 Scan

@@ -424,9 +424,10 @@ registers into holding flops and sets LOAD_PENDING. The core loads its copies fr
 the first cycle in which its sequencer is idle, which requires a vector boundary, every credit returned
 and no pass in flight. Beats waiting in the weight FIFOs do not block the load. The new configuration
 applies from the next vector's first pass. LOAD_PENDING falls when the handshake has returned to idle.
-When the sequencer was already idle, it falls at pclk edge W + |load_time|, where W is the edge that
-completes the LOAD write. A read returns the flag as it is in its setup phase, so a STATUS read whose
-setup phase starts at W + 4 returns 1 and one whose setup phase starts at W + 5 or later returns 0.
+When the sequencer was already idle, it falls at pclk edge W + |load_time|, or up to W + 7 where the
+synchronizers take their extra cycle, with W the edge that completes the LOAD write. A read returns the
+flag as it is in its setup phase, so a STATUS read whose setup phase starts at W + 4 returns 1 and one
+whose setup phase starts at W + 7 or later returns 0.
 After a CLEAR_ERR write that completes at W, CLEAR_PENDING falls at the same edge and reads in the same
 way, whether or not passes run, because the clear does not wait for the sequencer. You must wait for
 LOAD_PENDING = 0 before you send any beat of a vector that needs the new values.

@@ -531,11 +531,11 @@ Let W be the pclk edge that completes the LOAD write. When the sequencer is alre
 rises at W, the acknowledge is seen in the pclk domain at W + 2, the request falls at W + 3 and the
 acknowledge is seen low at W + 5, so LOAD_PENDING falls at pclk edge W + |load_time|. The core raises or
 drops its acknowledge at most three clk_core cycles after a change of the request reaches it, its
-synchronizer's extra cycle included, and the constraints hold each crossing path to 833 ps. The
-acknowledge therefore reaches the pclk synchronizer between 1.7 and 4.2 ns after the pclk edge that
-changed the request, that synchronizer never takes its extra cycle, and the fall stays at
-W + |load_time| at every phase of the two clocks. A read returns the flag as it is in its setup phase, so a read whose setup phase starts at
-W + 4 returns 1 and one whose setup phase starts at W + 5 or later returns 0.
+synchronizer's extra cycle included. With that extra cycle, the clk_core clock tree's latency and
+crossing paths near the constraints' 833 ps, an acknowledge change can reach the pclk synchronizer after
+the first pclk edge that would otherwise take it, so each of the two changes can come one edge later and
+the fall comes at W + 7 at the latest. A read returns the flag as it is in its setup phase, so a read
+whose setup phase starts at W + 4 returns 1 and one whose setup phase starts at W + 7 or later returns 0.
 
 The crossing follows these rules:
 
@@ -551,8 +551,9 @@ The crossing follows these rules:
 
 CLEAR_ERR uses a second four-phase request of the same form, and the core clears CREDIT_ERR when it sees
 the request, and clears CREDIT_STALL with it. The core acknowledges the clear without waiting for the
-sequencer, so CLEAR_PENDING falls at pclk edge W + |load_time|, with W the edge that completes the
-CLEAR_ERR write, whether the sequencer is busy or idle, and a read returns it as it does LOAD_PENDING.
+sequencer, so CLEAR_PENDING falls at pclk edge W + |load_time| (W + 7 at the latest), with W the edge
+that completes the CLEAR_ERR write, whether the sequencer is busy or idle, and a read returns it as it
+does LOAD_PENDING.
 CREDIT_ERR and IDLE pass two-flop synchronizers into the pclk domain, and CREDIT_STALL passes a two-flop
 synchronizer of its own. RESULTS counts the res_valid cycles in the core in binary, is converted to Gray
 code in a register, synchronized bit by bit and converted back. Two registers carry each result event
@@ -1323,7 +1324,7 @@ and the planned placement, and stay estimates until flat timing of the routed to
      - |apb_release|
      - |run_apb_reset|
    * - pclk edge after the edge that completes a LOAD write at which LOAD_PENDING falls, with the
-       sequencer idle
+       sequencer idle and no synchronizer taking its extra cycle
      - |load_time|
      - derived from the handshake (Configuration)
    * - Cells in one tile
