@@ -53,6 +53,27 @@ foreach {line slack} [regexp -all -inline -line {(-[0-9.]+) \(VIOLATED\)$} $slew
     set slew_worst [expr {min($slew_worst, $slack)}]
 }
 
+# Check that shift times scan_en to every scan-enable and clock gate SE pin
+# Spares are left out, since their inputs are tied. A pin held constant by case analysis has no arrival.
+set scan_en_pins 0
+set scan_en_untimed {}
+set scan_en_worst 1e30
+if {$flat_mode eq "shift"} {
+    foreach pin [get_pins -hierarchical */SE] {
+        if {[string match *spare_* [get_full_name $pin]]} continue
+        incr scan_en_pins
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= 1e29} {
+            lappend scan_en_untimed [get_full_name $pin]
+        } else {
+            set scan_en_worst [expr {min($scan_en_worst, $slack)}]
+        }
+    }
+    puts [format "flat timing: %s %s %s scan_en at %d SE pins, %d untimed, setup worst %s" $flat_level $flat_mode \
+        $flat_corner $scan_en_pins [llength $scan_en_untimed] \
+        [expr {$scan_en_worst < 1e29 ? [format "%.1f ps" [expr {$scan_en_worst * 1e12}]] : "none"}]]
+}
+
 # Judge and summarize
 puts [format "flat timing: %s %s %s setup %.1f ps (TNS %.1f ps, %d endpoints) hold %.1f ps (TNS %.1f ps, %d endpoints)" \
     $flat_level $flat_mode $flat_corner $setup $setup_total $setup_ends $hold $hold_total $hold_ends]
@@ -65,5 +86,9 @@ if {$hold < 0} { lappend failures "hold [format %.1f $hold] ps" }
 if {$unchecked ne ""} { lappend failures "unconstrained endpoints or unclocked registers" }
 if {$slew_pins > 0} { lappend failures "max slew over at $slew_pins pins" }
 if {$capacitance_pins > 0} { lappend failures "max capacitance over at $capacitance_pins pins" }
+if {$flat_mode eq "shift" && $scan_en_pins == 0} { lappend failures "no SE pin found" }
+if {[llength $scan_en_untimed]} {
+    lappend failures "scan_en untimed at [llength $scan_en_untimed] of $scan_en_pins SE pins ([lindex $scan_en_untimed 0] first)"
+}
 if {[llength $failures]} { flat_fail "$flat_tag [join $failures {, }]" }
 flat_pass

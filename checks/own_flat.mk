@@ -102,6 +102,9 @@ check-flat-timing-damaged: $(FLAT_LIBRARIES)
 	@sed '0,/ SDFHx1_ASAP7_75t_L / s// UNKNOWNx1_ASAP7_75t_L /' $(FLAT_TILE_NETLIST) > $(DAMAGED)/unlinked.v
 	$(call expect_flat_failure,timing-link,FAIL.*(without a Liberty view|link),$(FLAT_DAMAGED_SESSION) LUTMM_TILE_NETLIST=$(DAMAGED)/unlinked.v $(FLAT_STA) checks/flat_timing.tcl)
 	$(call expect_flat_failure,timing-missing,FAIL missing,$(FLAT_DAMAGED_SESSION) LUTMM_TILE_SPEF=$(DAMAGED)/absent.spef $(FLAT_STA) checks/flat_timing.tcl)
+	@cp constraints/lutmm_tile.shift.sdc $(DAMAGED)/scan_en.sdc
+	@printf '%s\n' '# scan_en held at 1 in shift' 'set_case_analysis 1 [get_ports scan_en]' >> $(DAMAGED)/scan_en.sdc
+	$(call expect_flat_failure,timing-scan-en,FAIL.*scan_en untimed at,$(FLAT_DAMAGED_SESSION) FLAT_MODE=shift FLAT_SDC=$(DAMAGED)/scan_en.sdc $(FLAT_STA) checks/flat_timing.tcl)
 	@echo "check-flat-timing-damaged: PASS, every damaged input failed"
 
 check-flat-clock-damaged: $(FLAT_LIBRARIES)
