@@ -525,8 +525,8 @@ says that the order is free, the block gives the same result in either order.
      - CREDIT_STALL is core state and is untouched. The first read after the APB reset returns it as 1,
        since its synchronizer runs on pclk through the reset.
    * - rst_core_n while the first plane waits for credit
-     - CREDIT_STALL is cleared at the second clk_core edge after the fall and reads 0 from two to three pclk
-       cycles later, during the reset if it lasts that long, and after it. After the reset the credit limit
+     - CREDIT_STALL is cleared at the second clk_core edge after the fall and reaches STATUS as 0 at the
+       second or third pclk edge after that, during the reset if it lasts that long, or after it. After the reset the credit limit
        is 0, so the bit is set again once a vector's first plane is ready, until a LOAD gives a limit above
        0.
    * - presetn while LOAD is pending
