@@ -1251,7 +1251,8 @@ tests in turn in one simulation, which keeps the top bench within the twelve run
    * - top
      - ``core_reset``
      - rst_core_n alone in mid-traffic and in each cycle of a load handshake, traffic in the first cycle
-       after
+       after, and rst_core_n falling in each cycle around the start and the end of a run of results at one
+       per cycle, early, late and at a random point in the cycle
    * - top
      - ``apb_reset``
      - presetn alone in mid-traffic and in each cycle of a load handshake, a write in the first cycle after

@@ -20,6 +20,7 @@ module lutmm_tb;
   localparam int CORE_RELEASE = 5;
   localparam int APB_RELEASE = 3;
   localparam int READY_LIMIT = 3;
+  localparam int RESULT_LATENCY = 15;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -293,8 +294,12 @@ module lutmm_tb;
   int last_result_edge = 0;
   int buffer_used = 0;
   int credit_due[$];
-  result_t reset_edge_expect;
-  bit reset_edge_expect_valid = 1'b0;
+  int results_delivered = 0;
+  int reset_results = 0;
+  int second_edge_results = 0;
+  result_t reset_expect[$];
+  int reset_expect_vector[$];
+  int core_fall_edge = -1;
   bit north_taken = 1'b0;
   bit south_taken = 1'b0;
   bit act_taken = 1'b0;
@@ -578,6 +583,7 @@ module lutmm_tb;
     int last_beat;
     int vector;
     results_since_reset++;
+    results_delivered++;
     last_result_edge = core_edge;
     if (!credit_early) begin
       buffer_used++;
@@ -626,6 +632,31 @@ module lutmm_tb;
     end
   endtask
 
+  // Take a result on res_valid in the first two cycles of a core reset
+  // It is delivered, in order after the results before the reset, and the receiver returns no credit for it.
+  task automatic take_reset_result();
+    result_t expected;
+    int vector;
+    results_delivered++;
+    reset_results++;
+    if (core_reset_edges == 2) second_edge_results++;
+    last_result_edge = core_edge;
+    $display("cycle %0d: result delivered at edge %0d of the core reset, no credit returned", core_edge,
+             core_reset_edges);
+    if (capture_mode) return;
+    if (reset_expect.size() == 0) begin
+      fail($sformatf("unexpected result %h at edge %0d of the core reset", res_data, core_reset_edges));
+      return;
+    end
+    expected = reset_expect.pop_front();
+    vector = reset_expect_vector.pop_front();
+    results_checked++;
+    if (res_data !== expected) begin
+      fail($sformatf("result of vector %0d at edge %0d of the core reset is %h, expected %h", vector, core_reset_edges,
+                     res_data, expected));
+    end
+  endtask
+
   // Check the core domain at every edge
   always @(posedge clk_core) begin
     core_edge++;
@@ -641,10 +672,18 @@ module lutmm_tb;
 
     if (checks_on) begin
       // No transfer while the core is in reset
+      // The readies are 0 from the first edge after the fall and the result port from the second, so the samples
+      // at the second and third edges are the first to show them.
       if (core_reset_edges >= 2 || (core_release_edges >= 1 && core_release_edges <= CORE_RELEASE)) begin
-        if (wt_n_ready !== 1'b0 || wt_s_ready !== 1'b0 || act_ready !== 1'b0 || res_valid !== 1'b0) begin
-          fail($sformatf("core in reset: wt_n_ready %b wt_s_ready %b act_ready %b res_valid %b", wt_n_ready, wt_s_ready,
-                         act_ready, res_valid));
+        if (wt_n_ready !== 1'b0 || wt_s_ready !== 1'b0 || act_ready !== 1'b0) begin
+          fail($sformatf("core in reset: wt_n_ready %b wt_s_ready %b act_ready %b at edge %0d of the reset",
+                         wt_n_ready, wt_s_ready, act_ready, core_reset_edges));
+        end
+      end
+      if (core_reset_edges >= 3 || (core_release_edges >= 1 && core_release_edges <= CORE_RELEASE)) begin
+        if (res_valid !== 1'b0 || res_data !== '0) begin
+          fail($sformatf("core in reset: res_valid %b res_data %h at edge %0d of the reset", res_valid, res_data,
+                         core_reset_edges));
         end
       end
 
@@ -665,12 +704,7 @@ module lutmm_tb;
       // Result port
       if (res_valid !== 1'b1 && res_data !== '0) fail($sformatf("res_data %h without res_valid", res_data));
       if (res_valid === 1'b1 && core_reset_edges == 0) take_result();
-      if (res_valid === 1'b1 && core_reset_edges == 1) begin
-        if (reset_edge_expect_valid && res_data !== reset_edge_expect) begin
-          fail($sformatf("result at the reset edge is %h, expected %h", res_data, reset_edge_expect));
-        end
-        $display("cycle %0d: result delivered at the reset edge, no credit returned", core_edge);
-      end
+      if (res_valid === 1'b1 && (core_reset_edges == 1 || core_reset_edges == 2)) take_reset_result();
     end
 
     // Weight and activation transfers
@@ -843,13 +877,25 @@ module lutmm_tb;
 
   // Core reset for a number of cycles, asserted and released between edges
   task automatic core_reset(input int cycles);
-    real phase;
     @(posedge clk_core);
-    phase = period_ns * random_fraction();
+    core_reset_after_edge(cycles, random_fraction());
+  endtask
+
+  // Core reset asserted and released at a fraction of the cycle after the edge just passed
+  task automatic core_reset_after_edge(input int cycles, input real fraction);
+    real phase;
+    phase = period_ns * fraction;
     #(phase);
     rst_core_n = 1'b0;
-    reset_edge_expect_valid = expect_queue.size() > 0 && !capture_mode;
-    if (reset_edge_expect_valid) reset_edge_expect = expect_queue[0];
+    core_fall_edge = core_edge;
+
+    // Keep the two results that the port can still deliver
+    reset_expect.delete();
+    reset_expect_vector.delete();
+    for (int i = 0; i < 2 && i < expect_queue.size() && !capture_mode; i++) begin
+      reset_expect.push_back(expect_queue[i]);
+      reset_expect_vector.push_back(expect_vector[i]);
+    end
     flush_core_traffic();
     repeat (cycles) @(posedge clk_core);
     #(phase);
@@ -1543,6 +1589,102 @@ module lutmm_tb;
     end
   endtask
 
+  // One-bit passes at one per cycle with rst_core_n falling in the cycle that ends at edge first
+  // Beats taken at edge w put the pass's result into the port register at w + RESULT_LATENCY. The results that
+  // it takes up to and at the first edge after the fall are all delivered, the last two of them in the reset.
+  task automatic reset_in_stream(input int passes, input int offset, input real fraction, output bit at_first);
+    int base;
+    int taken;
+    int first;
+    int port_edge;
+    int expect_delivered;
+    int expect_in_reset;
+    int delivered;
+    int in_reset;
+    int at_second;
+    configure(1, passes, round_trip + 3);
+    queue_vector(1, passes, 0, 0, 0);
+    while (act_queue.size() > 0) @(posedge clk_core);
+    repeat (4) @(posedge clk_core);
+
+    // Offer every pass from edge taken
+    base = north_accept_edge.size();
+    delivered = results_delivered;
+    in_reset = reset_results;
+    at_second = second_edge_results;
+    taken = core_edge + 4;
+    after_edge(taken - 1);
+    release_passes(passes, 1);
+
+    // Count the results due at the port register up to the first edge
+    first = taken + RESULT_LATENCY + offset;
+    after_edge(first - 2);
+    expect_delivered = 0;
+    expect_in_reset = 0;
+    at_first = 1'b0;
+    for (int j = 0; j < passes && taken + j <= first - 2; j++) begin
+      if (base + j >= north_accept_edge.size() || base + j >= south_accept_edge.size()) begin
+        fail($sformatf("pass %0d of the stream not taken by edge %0d", j, first - 2));
+        break;
+      end
+      if (north_accept_edge[base + j] != taken + j || south_accept_edge[base + j] != taken + j) begin
+        fail($sformatf("pass %0d of the stream taken at edges %0d and %0d, expected %0d", j,
+                       north_accept_edge[base + j], south_accept_edge[base + j], taken + j));
+      end
+      port_edge = taken + j + RESULT_LATENCY;
+      if (port_edge <= first) expect_delivered++;
+      if (port_edge >= first - 1 && port_edge <= first) expect_in_reset++;
+      if (port_edge == first) at_first = 1'b1;
+    end
+
+    // Drop rst_core_n after edge first - 1
+    @(posedge clk_core);
+    core_reset_after_edge(4, fraction);
+    repeat (CORE_RELEASE + 2) @(posedge clk_core);
+    delivered = results_delivered - delivered;
+    in_reset = reset_results - in_reset;
+    at_second = second_edge_results - at_second;
+    $display("core reset: fall at %0.0f%% of the cycle before edge %0d, offset %0d: %0d results, %0d in the reset",
+             100.0 * fraction, first, offset, delivered, in_reset);
+    if (core_fall_edge != first - 1) begin
+      fail($sformatf("rst_core_n fell after edge %0d, expected %0d", core_fall_edge, first - 1));
+    end
+    if (at_first && at_second == 0) begin
+      fail($sformatf("no result after edge %0d, the first after rst_core_n fell, where the port register takes one",
+                     first));
+    end
+    if (delivered != expect_delivered || in_reset != expect_in_reset) begin
+      fail($sformatf("fall before edge %0d, first result due at edge %0d: %0d results, %0d in the reset, expected %0d and %0d",
+                     first, taken + RESULT_LATENCY, delivered, in_reset, expect_delivered, expect_in_reset));
+    end
+    check_results_count(0);
+  endtask
+
+  // Sweep the fall across the start and the end of the stream, at three phases in the cycle
+  // The bench's other core resets fall between 5% and 95% of the cycle. 2% comes before the falling edge at which the
+  // bench drives its inputs and 98% after it.
+  task automatic core_reset_in_stream();
+    int passes;
+    real fractions[3];
+    bit at_first;
+    int seen[2];
+    passes = 8;
+    fractions[0] = 0.02;
+    fractions[1] = random_fraction();
+    fractions[2] = 0.98;
+    seen = '{0, 0};
+    $display("core reset: rst_core_n falling across a stream of %0d results at one per cycle", passes);
+    foreach (fractions[f]) begin
+      /* verilator unroll_disable */
+      for (int offset = -2; offset <= passes + 1; offset++) begin
+        reset_in_stream(passes, offset, fractions[f], at_first);
+        seen[at_first]++;
+      end
+    end
+    $display("core reset: %0d falls with a result at the first edge after them, %0d without", seen[1], seen[0]);
+    if (seen[0] == 0 || seen[1] == 0) fail("the sweep did not reach falls with and without a result at the first edge");
+  endtask
+
   // Core reset alone in mid-traffic and in each cycle of a load
   task automatic run_core_reset();
     int outcome;
@@ -1608,6 +1750,9 @@ module lutmm_tb;
     $display("core reset during a load: %0d times reset values, %0d times the loaded values", seen[0], seen[1]);
     if (seen[0] == 0 || seen[1] == 0) fail("the sweep did not reach both outcomes");
     core_reset(4);
+
+    // Results on the port at the fall
+    core_reset_in_stream();
   endtask
 
   // APB reset alone in mid-traffic and in each cycle of a load
