@@ -510,8 +510,8 @@ says that the order is free, the block gives the same result in either order.
    * - rst_core_n falls while results are in flight
      - A result that the port register takes at the first edge after the fall is on res_valid for that
        one cycle, and no result follows it. Every result on res_valid before the second edge was
-       delivered, and the reset receiver must not return its credit. RESULTS does not count the results
-       of the reset's first two cycles.
+       delivered, and the reset receiver must not return its credit. RESULTS reads 0 after the reset,
+       whatever results the reset's first cycles delivered.
    * - rst_core_n during an APB access
      - The access completes normally. CREDIT_ERR, CREDIT_STALL and IDLE read 0 and RESULTS returns to 0 as
        the synchronizers follow.
