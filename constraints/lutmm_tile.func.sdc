@@ -12,7 +12,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold scan_en at 0 because the chains only shift in scan mode.
-# Its paths are timed in the shift mode alone, so its input delay below times nothing here.
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads
