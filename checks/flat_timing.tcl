@@ -55,6 +55,7 @@ foreach {line slack} [regexp -all -inline -line {(-[0-9.]+) \(VIOLATED\)$} $slew
 
 # Check that shift times scan_en to every scan-enable and clock gate SE pin
 # Spares are left out, since their inputs are tied. A pin held constant by case analysis has no arrival.
+# The pin's slack property is in the Liberty's unit, ps.
 set scan_en_pins 0
 set scan_en_untimed {}
 set scan_en_worst 1e30
@@ -71,7 +72,7 @@ if {$flat_mode eq "shift"} {
     }
     puts [format "flat timing: %s %s %s scan_en at %d SE pins, %d untimed, setup worst %s" $flat_level $flat_mode \
         $flat_corner $scan_en_pins [llength $scan_en_untimed] \
-        [expr {$scan_en_worst < 1e29 ? [format "%.1f ps" [expr {$scan_en_worst * 1e12}]] : "none"}]]
+        [expr {$scan_en_worst < 1e29 ? [format "%.1f ps" $scan_en_worst] : "none"}]]
 }
 
 # Judge and summarize
