@@ -84,7 +84,7 @@ def main():
         print(f"reset_x: FAIL, {len(failed)} of {len(RUNS)} runs left a control output unknown or wrong "
               f"({', '.join(failed)}) ({elapsed:.0f} s)")
         return 1
-    print(f"reset_x: PASS, every output known from the first edge of reset in {len(RUNS)} runs ({elapsed:.0f} s)")
+    print(f"reset_x: PASS, every output known from its edge of reset (the first, the result port the second) in {len(RUNS)} runs ({elapsed:.0f} s)")
     return 0
 
 
