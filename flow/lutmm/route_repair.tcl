@@ -1,17 +1,39 @@
 # Top setup repair on the routed wires by flavour swaps
 source flow/kit.tcl
 source flow/lutmm/routing.tcl
+source flow/lutmm/eco_procs.tcl
 
 read_checkpoint $build/route.odb 1
 set block [ord::get_db_block]
 
-# Fail on any marker that the route stage's router left
+# Reroute the signal nets of any marker that the route stage's router left
+# The router can end with a marker or two between a signal and a supply stripe. Their signal nets are
+# ripped up and routed again; route_ripped fails on any marker, stub or unrouted net that remains.
 set report [open $build/reports/route_drc.rpt]
-set markers [llength [regexp -all -inline -line {^violation type:} [read $report]]]
+set text [read $report]
 close $report
+set markers [llength [regexp -all -inline -line {^violation type:} $text]]
 puts "route: the router ended with $markers markers"
 if {$markers > 0} {
-  error "route: $markers router markers in $build/reports/route_drc.rpt"
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getName] ni $names} { lappend names [$net getName] }
+  }
+  if {![llength $names]} {
+    error "route: $markers router markers and no signal net of theirs in $build/reports/route_drc.rpt"
+  }
+  global_route -start_incremental
+  foreach name $names {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  puts "route: [llength $names] nets of the markers ripped up ([join $names {, }])"
+  route_ripped route_repair $build/reports/route_repair_drc.rpt
 }
 
 # Fail on any wire stub that the route stage left on a tile's outline
