@@ -254,9 +254,12 @@ the macro's hand-off Liberty views (see Timing views).
      - held at 0
      - 3.0 ns
 
-Sign-off of top-route-7 met every budget at SS, TT and FF in both modes with 5% OCV (setup +10.2 ps, hold
-+5.4 ps), with the mean arrival at the macro's own registers at 504.7 ps at SS, 406.6 ps at TT and
-352.8 ps at FF for clk_core, and 81.8, 59.8 and 48.0 ps for pclk. rst_core_n and presetn are
+Sign-off of top-route-7 met every other budget at SS, TT and FF in both modes with 5% OCV (setup
++10.2 ps, hold +5.4 ps), with the mean arrival at the macro's own registers at 504.7 ps at SS, 406.6 ps
+at TT and 352.8 ps at FF for clk_core, and 81.8, 59.8 and 48.0 ps for pclk. scan_en is held at 0 in the
+functional mode and has no budget there. Its shift budget is timed to every scan-enable and clock gate
+SE pin from the constraints of commit 6184ce0 on; the tile's sign-off met its 3.5 ns with +4.38 ns at
+SS (tile-13), and the top's sign-off with it has not run yet. rst_core_n and presetn are
 asynchronous and have no budget. Drive each from a glitch-free source.
 
 Timing views

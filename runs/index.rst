@@ -453,3 +453,25 @@ figure does not exist at that stage.
      - 0 judged (drc passes at both levels)
      - 4,442 top, 5,161 tile
      - `Release runs <release.rst>`_
+   * - tile-13
+     - tile
+     - ``make tile THREADS=8`` in an empty build folder, the tile's flow and constraints as at commit
+       ddd1ba8 (scan_en's shift bound in the flow): the final database, GDS, netlist, DEF and views the same bytes as release-7's; SIGNOFF PASS
+       under --record, 27 checks, timed endpoints 27,854 (22,340 before scan_en was timed in shift)
+     - +13.3 (signoff)
+     - 0
+     - +2.3 (signoff)
+     - 0
+     - 0 judged (drc passes)
+     - 5,161
+     - `Result port reset and scan_en timing <reset_scan_en.rst>`_
+   * - top-13
+     - top
+     - TOPROW
+     - TOPWNS
+     - 0
+     - TOPHOLD
+     - 0
+     - TOPDRC
+     - TOPAREA
+     - `Result port reset and scan_en timing <reset_scan_en.rst>`_

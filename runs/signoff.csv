@@ -22,11 +22,11 @@ lutmm_tile,cell_area_um2,5161.28
 lutmm_tile,core_area_um2,9524.36
 lutmm_tile,die_area_um2,9965.72
 lutmm_tile,excepted_endpoints,0
-lutmm_tile,exceptions,2
+lutmm_tile,exceptions,1
 lutmm_tile,hold_slack_ns,0.002304
 lutmm_tile,period_ns,0.83333
 lutmm_tile,power_mw,21.3248
 lutmm_tile,setup_slack_ns,0.013266
 lutmm_tile,synth_cells,31553
-lutmm_tile,timed_endpoints,22340
+lutmm_tile,timed_endpoints,27854
 lutmm_tile,wire_length_um,219369

@@ -3,8 +3,22 @@ source flow/kit.tcl
 source flow/lutmm/clock.tcl
 source flow/lutmm/routing.tcl
 source flow/lutmm/eco_procs.tcl
+source flow/lutmm/markers.tcl
 
 set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "stage"}]
+
+# Keep the route of each net that the route stage left with a marker and route repair routed clean alone,
+# unless its own pins change: ripped up beside a cell that the ECO touched and routed again among other
+# nets, top-13's scan_en net16737 met the same VSS via array at every try
+proc keep_marker_nets {} {
+  set ::eco_kept_nets {}
+  foreach marker [read_markers $::build/reports/route_drc.rpt] {
+    foreach name [lindex $marker 0] {
+      if {$name ni $::eco_kept_nets} { lappend ::eco_kept_nets $name }
+    }
+  }
+  puts "eco: [llength $::eco_kept_nets] nets keep route repair's route unless their pins change ($::eco_kept_nets)"
+}
 set delay_cells {*/HB*xp67_ASAP7_75t_*}
 
 # Round 1: repairs on the route stage's extraction
@@ -38,10 +52,20 @@ if {$part eq "round_1"} {
   detailed_placement
   check_placement -verbose
 
+  keep_marker_nets
   rip_touched $before $places_before eco_1
   global_route -end_incremental
-  route_ripped eco_1 $build/reports/eco_1_drc.rpt
+  route_ripped_leaving_markers eco_1 $build/reports/eco_1_drc.rpt
   write_checkpoint eco_1
+  exit
+}
+
+# Markers that round 1's router left, routed again in a session of their own
+if {$part eq "markers_1"} {
+  read_checkpoint $build/eco_1.odb 1
+  if {[reroute_markers eco_1_markers $build/reports/eco_1_drc.rpt]} {
+    write_checkpoint eco_1
+  }
   exit
 }
 
@@ -57,6 +81,7 @@ if {$part eq "extract"} {
 
 # Round 2: the same mends on round 1's extracted result, where every net is routed
 if {$part eq "round_2"} {
+  file delete $build/reports/eco_2_drc.rpt
   read_checkpoint $build/eco_1.odb 1
   check_clock_rules
   load_parasitics $build/eco_1.spef
@@ -75,9 +100,10 @@ if {$part eq "round_2"} {
   if {$edits > 0} {
     detailed_placement
     check_placement -verbose
+    keep_marker_nets
     rip_touched $before $places_before eco_2
     global_route -end_incremental
-    route_ripped eco_2 $build/reports/eco_2_drc.rpt
+    route_ripped_leaving_markers eco_2 $build/reports/eco_2_drc.rpt
   } else {
     puts "eco_2: no edits, round 1's routing stands"
   }
@@ -86,7 +112,19 @@ if {$part eq "round_2"} {
   exit
 }
 
+# Markers that round 2's router left, routed again in a session of their own
+if {$part eq "markers_2"} {
+  read_checkpoint $build/eco.odb 1
+  if {[reroute_markers eco_2_markers $build/reports/eco_2_drc.rpt]} {
+    report_stage eco
+    write_checkpoint eco
+  }
+  exit
+}
+
 # The stage: each part in a session of its own
 eco_session round_1 $build/logs/eco_1.log
+eco_session markers_1 $build/logs/eco_1_markers.log
 eco_session extract $build/logs/eco_1_extract.log
 eco_session round_2 $build/logs/eco_2.log
+eco_session markers_2 $build/logs/eco_2_markers.log

@@ -215,8 +215,9 @@ proc inst_places {} {
 }
 
 # Rip up every net whose pins changed or moved, and the nets of every cell within 2 um of a new, moved or
-# resized cell, whose pins the router otherwise finds without access (DRT-1231). Returns the number of
-# cells touched.
+# resized cell, whose pins the router otherwise finds without access (DRT-1231), except the nets in
+# ::eco_kept_nets whose pins are unchanged. Returns the number of cells touched.
+set ::eco_kept_nets {}
 proc rip_touched {before places_before stage} {
   set block [ord::get_db_block]
   set after [net_pins]
@@ -262,7 +263,7 @@ proc rip_touched {before places_before stage} {
   foreach net [$block getNets] {
     set name [$net getName]
     set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
-    if {$changed || [dict exists $near_nets $name]} {
+    if {$changed || ([dict exists $near_nets $name] && $name ni $::eco_kept_nets)} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

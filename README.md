@@ -19,7 +19,10 @@ scaled down by ImageMagick.
 
 ## Targets and results
 
-The figures come from release-7, the release run of release 1.2 (`runs/release.rst`): a fresh clone
+The top's figures come from release-7, the release run of release 1.2, on release 1.2's RTL; the current
+RTL's top (top-13) is not signed off yet, and the tile's figures are also those of the current tile
+(tile-13, the same layout bytes), whose sign-off differs only where scan_en is now timed in shift
+(section below). Release-7 (`runs/release.rst`) was a fresh clone
 of commit 8409ba1 (tag `release-1.2`), with `build` linked to an empty folder, where `make release
 THREADS=8` built both levels from RTL to GDS and views, ran `signoff run --record` at each level (tile
 **SIGNOFF PASS**, 27 checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off folder, ran every own
@@ -64,10 +67,11 @@ VSS 1.51% (10.60 mV), the tile's 0.32% and 0.31% (2.26 and 2.17 mV).
 
 ## RTL freeze
 
-The RTL is frozen at commit 311b496. One change came after the freeze: the change request
-STATUS.CREDIT_STALL (STATUS bit 4, specification, Credits and Late changes), made in the RTL at commit
-e1a3d48 with that request as its reason, and in the layout as a metal-only fix on release 1.2 (release
-1.3). Every other RTL file is as frozen. The outlines at freeze are ceilings under `[[goal]]` in the
+The RTL is frozen at commit 311b496. Two changes came after the freeze: the change request
+STATUS.CREDIT_STALL (STATUS bit 4, specification, Credits and Late changes), made at commit e1a3d48 with
+that request as its reason, and the result port register's reset (commit 6184ce0), a design bug: its
+flops took the reset synchronizer's asynchronous level into their D logic, and now clear on core_reset
+(below). Every other RTL file is as frozen. The outlines at freeze are ceilings under `[[goal]]` in the
 specification's limits of each level:
 
 | level | outline | area |
@@ -75,128 +79,59 @@ specification's limits of each level:
 | tile | 76.896 x 129.600 um, from 54% utilization | 9,965.7 um2 |
 | die (top) | 645.732 x 319.140 um | 206,078.9 um2 |
 
-## Release 1.3 (in progress)
+## Result port reset and scan_en timing (tile-13, top-13)
 
-Release 1.3 adds STATUS bit 4, CREDIT_STALL, a change request that came after release 1.2: a sticky bit
-that is set in each clk_core cycle in which the first plane of a pass waits only for lack of credit,
-cleared by CLEAR_ERR and the core reset, and read through a synchronizer of its own (the interface
-specification, STATUS register, and the specification's Credits and Late changes sections). It is made
-as a metal-only fix on release 1.2's layout, from spare cells; the tile is not touched.
+Two faults changed the laid-out design, so both levels were laid out again from synthesis, once, at
+commit 6184ce0 and the flow fixes after it (`runs/reset_scan_en.rst`):
 
-What stands at commit 0bcf4af and after, on the working build (patch-1, `runs/patch.rst`):
+- The result port register's 193 flops took the core reset synchronizer's asynchronously set level into
+  their D logic, so a fall of rst_core_n inside their setup window could leave res_valid and res_data
+  disagreeing or metastable at the first edge. They now clear on core_reset, the registered reset, one
+  edge after the readies: res_valid and res_data are 0 from the second clk_core edge after the fall (the
+  specification, Reset synchronizers; the interface, Requests that meet and Resets at the ports). The
+  crossing entry of rst_core_n no longer lists the level. Sign-off's crossings check without that entry
+  fails on the old RTL (`rst_core_n (asynchronous) to port_clear (clk_core)`, in func and shift) and
+  passes on the new. The top bench drops rst_core_n across a stream of results at one per cycle and
+  fails on the old RTL. The four-state reset check now judges the result port from the second edge.
+- scan_en was held by case analysis in both modes, so no mode timed it, and the flow false-pathed its
+  setup. The shift constraints of both levels now leave it free, so sign-off times it to every
+  scan-enable and clock gate SE pin at 100 MHz, and the flow bounds it as shift does (the shift budget as
+  input delay and a multicycle of 12 clk_core periods). The project's flat timing check fails in shift
+  where an SE pin has no timed path from scan_en (`check-flat-timing-damaged` holds it at 1).
 
-- RTL: the sequencer's credit_stall_q, a synchronizer u_stall_sync in the crossing and STATUS bit 4 in
-  the APB registers (commit e1a3d48, after the freeze, with the change request as its reason).
-- `make base` builds release 1.2 from an archive of its commit 8409ba1 in `build/base` and copies its tile
-  into the build folder; `make check-base` compares the rebuilt layouts and views with release-7's
-  digests (16 files). The patch stage (flow/lutmm/patch.tcl) finds its base nets by name and checks each
-  one's fan-in, takes the nearest free spare of each kind in the sequencer, crossing and apb clusters
-  and writes the list of what it used; the final stage times the new paths.
-- patch-1 used 13 spares (3 flops, 10 gates: two more gates than the estimate, since a set in the
-  cycle of the clear must win and the synchronizer keeps its inter-stage inverter). No cell was added,
-  removed, resized or moved; 24 nets changed their pins and sign-off's [frozen] counts 39 nets rerouted.
-  Shapes changed on M1 to M7 and V1 to V6; M8, M9, V7 and V8 are the base's. Holding M6 and M7 free in
-  global routing and every other net's wire fixed did not keep the router off M6 and M7 (`runs/patch.rst`).
-- New paths at patch-1's final stage: the sticky flop's set path +225.6 ps at SS (the clear term; the
-  credit compare +382.3 ps), the read path into prdata[4] +2,477 ps, hold +33.3 ps and +40.5 ps at FF,
-  the synchronizer's second stage +15.4 ps; no hold fix was needed. The top's worst slacks are the
-  base's, +26.84 ps setup and +5.31 ps hold.
-- Sign-off on patch-1, each group in its own folder: equiv and rtl against the resynthesized RTL, frozen
-  (top: ports, pins, pin_order, outline, placement, base_layers and clock_tree kept; tile: netlist,
-  placement, base_layers and clock_tree against the base's DEF, 0 of everything), crossings with the new
-  synchronizer's entry, structure, timing, clocks, power, grid, routing, drc, lvs and rebuilt (the top's
-  views rebuilt from the patched layout and committed; the LEF is the same bytes) all passed. The tile's
-  full run passed every check but frozen, which then had the base's database as its start; sign-off
-  takes a start of the same bytes as the final layout for the layout itself, so the tile's start is the
-  base's DEF, with which frozen passes.
-- `make check-spares` passes with the patch's list of used spares (13 used, the rest against the plan).
-- Flat timing over the hierarchy on patch-1: func SS setup +5.3 ps, as in release-7. The path that sets it
-  is act_valid into u_distributor.beat_q[1]: the port's 420 ps budget counted from the mean clock arrival
-  at the tile registers (573.3 ps at SS) against the top register's 483 ps, through the hold delay cell
-  hold25906 (HB4xp67, 119.6 ps) that the ECO put there for hold (release-7's report, read again on
-  patch-1).
+The tile's sign-off at commit ddd1ba8 and after (`make signoff-tile`, `--record`, **SIGNOFF PASS**, 27
+checks) times scan_en in shift to 5,514 SE pins (5,492 scan flops and 22 clock gates), with +4,378.8 ps of
+setup at SS against its 3.5 ns budget (scan_en to g_lane[0].u_lane.head_plane[7]'s SE); its timed
+endpoints rose from 22,340 to 27,854 and its exceptions fell from 2 to 1 (the case analysis), and every
+other figure is release-7's. The project's flat timing check reads the same +4,378.8 ps at SS and
++5,136.2 ps at FF.
 
-- The top bench's stall test (`+test=credits,stall`, written from the specification by an engineer who
-  did not write the RTL): limits of 0, 1 and 5, waits for a beat or the bank, a credit in a first plane's
-  first cycle, a one-cycle stall swept over the core's clear, a first plane swept over a load, a stall
-  with LOAD pending, reads around the bit's set and clear, and each reset alone in mid-stall. It passes on
-  the new RTL (`make check-stall-rtl`) and on patch-1's netlists with the tile's (`make check-stall-gate`,
-  81 results in 17,099 cycles), and fails on release 1.2's RTL and final netlists (`make
-  check-stall-damaged`, `check-stall-damaged-gate`: STATUS reads 0x08 where 0x18 is due at cycle 348).
-  The model gains a cycle model of the credit count with CREDIT_ERR and CREDIT_STALL, whose own check
-  fails on a counter where the clear wins. Two existing expectations changed to the specification:
-  STATUS reads 0x18 (not 0x08) after the credits test's limit-0 phase and 0x1C (not 0x0C) after an
-  excess credit in the core reset test, because the bit is set there.
-- Sign-off's function checks on the bench's branch: bench PASS (12 runs), coverage 100% of lines
-  (438 of 438) and branches (159 of 159), mutants 29 of 30 (mutant 28 survives, as before). No mutant
-  of the draw touches the new logic, so the mutant figure says nothing about it.
-- Own checks run on patch-1: check-spares (13 used), check-spares-used-damaged, check-base and
-  check-base-damaged, check-patch-layers-damaged, check-flat-timing-top, check-flat-clock-top (491.5 to
-  567.5 ps at SS, skew 76.0 ps, the top's own registers 36.1 ps: as release-7), check-views-top (PASS at
-  SS, FF and TT), check-sustained-gate (1.0 reductions a cycle), check-scan-flush-top, check-reset-x and
-  its damaged input, and the tile's flat checks. The tile's sign-off in full: SIGNOFF PASS (29 checks,
-  frozen among them).
-- `make integration-power` on patch-1: the macro 309.8, 369.9 and 486.6 mW at SS, TT and FF, a tile
-  17.82, 21.26 and 27.97 mW, the top's own cells 24.71, 29.81 and 39.07 mW (`runs/power_corners.csv`;
-  release 1.1's top-route-10: 306.7, 366.3 and 481.8 mW).
-- A fresh clone of 0bcf4af ran `make base` and `make top`: the base's 15 recorded files are the same
-  bytes as release-7's, and the patched top is the same bytes as patch-1 (`runs/patch.rst`).
+The tile came out the same bytes as release-7's (final database, GDS, netlist, DEF and views), so the
+flow's scan_en bound changed nothing in it; its sign-off changed only in the shift mode's figures. The
+top's route stage ended with one M3 spacing marker between a scan_en distribution net and a VSS via
+stack in the spine; route repair now reroutes a marker's net (it cleared there), and the ECO reroutes
+the markers' neighbourhood and then moves the cell at a marker by ten sites where a marker stays.
+The top is not signed off on the new RTL yet. At this commit top-13 has been built through route
+repair (setup +25.6 ps, hold -0.04 ps on the route stage's extraction, 0 markers); its ECO, which repairs
+that hold and the input paths, reached the same marker in each of its runs so far
+(`runs/reset_scan_en.rst`). The top's figures in the targets table are release-7's, on release 1.2's
+RTL.
 
-- The top's sign-off in full on patch-1 (`signoff run signoff/lutmm.toml`, 03:43 UTC): 31 checks passed,
-  bench, coverage, mutants, gatesim, timing, power (371.02 mW at TT with the tiles), ir, drc, lvs,
-  frozen, equiv, rtl and rebuilt among them; record failed on two figures that the change moves against
-  release-7's record in `runs/signoff.csv`: synth_cells 17,398 against 17,974 (the resynthesized RTL)
-  and excepted_endpoints 276 against 272 (four more endpoints under the constraints' exceptions, the new
-  crossing's among them; the four were not listed). A run with `--record`, as `make release` makes,
-  writes them anew.
+## Release 1.3 (not released)
 
-- `make handoff` on patch-1 at commit f9e64c7: 29 files, the patch's used list, rerouted nets and
-  changed layers among them, the spare lists with the used spares marked (13 at the top, 0 in the
-  tile), the views read back at SS, FF and TT; the manifest names patch-1 and tile-spares-2.
+Release 1.3 was to add STATUS bit 4, CREDIT_STALL (a change request after release 1.2), as a metal-only
+fix on release 1.2's layout from its spare cells. The RTL carries the bit since commit e1a3d48. The fix,
+patch-1, used 13 spares with 24 nets changed and 39 rerouted on M1 to M7 and V1 to V6, and passed every
+sign-off check on the working build; its release run, release-8 at commit 42cfd11, failed the top's
+sign-off on a missing synthesized netlist (`runs/patch.rst`, `runs/release.rst`). No commit is tagged
+release-1.3.
 
-Release-8, the first release run of release 1.3 (`runs/release.rst`), failed. It cloned commit 42cfd11
-afresh, linked `build` to an empty folder and ran `make release THREADS=8` from 04:03:05 UTC on
-2026-12-28. The rebuilt base is release-7's layouts, and the patched top, its views and the hand-off's
-files are the same bytes as patch-1's (SPEF date lines aside). The tile said SIGNOFF PASS under `--record`
-(28 checks) and `--release` (29 checks), frozen among them. The top said SIGNOFF FAIL in both runs, with
-28 and 29 checks passed and gatesim, size and equiv failed on one error: `files.synth: there is no file
-build/lutmm/synth/lutmm.v`. In release 1.3 `make top` copies the base's stages and patches them, so no
-stage synthesizes the new RTL, and the working build had that netlist from an earlier `make top-synth`.
-Commit 5cca8b2 makes the netlist a prerequisite of the top's sign-off. On a copy of release-8's build at
-commit 8c3829a, `make signoff-top` then synthesized it (17,398 cells) and sign-off passed gatesim (24
-items), size and equiv (6 items) with every other check, and failed only levels, since that copy held no
-run of the tile (its power figure, 29.8 mW, then counts no tile).
-Release-8's own checks, one `make own-checks` run of every check at 42cfd11 on the patched layout (the
-stall test's later cases and check-powerup-x came after that commit), all passed; make exited with
-status 2 at 08:29:11 because the top failed.
-
-After commit 42cfd11:
-
-- The top bench's stall test gains two cases, written from the specification by an engineer who did not
-  write the RTL: a credit dropped at a limit of 0 while a first plane waits (review row E-24), and a
-  credit with no result outstanding in each cycle from five before to five after a first plane's issue
-  at a limit of 1 (E-29). The specification and the interface now say that a credit at a count of 0 in
-  the cycle of an issue is dropped and sets CREDIT_ERR, and the issue alone counts, as the RTL and the
-  model did already; the text had allowed both readings. The stall test passes on the RTL and on patch-1's
-  netlists (106 results in 22,764 cycles), still fails on release 1.2's RTL, and each new case fails on a
-  damaged copy of the sequencer of its own. Sign-off's bench, coverage (100% of lines and branches)
-  and mutants passed on the new bench at commit c26848d (mutants 29 of 30, survivor 28).
-- `make check-powerup-x` runs patch-1's final netlists of the top and its sixteen tiles (580,293 cells)
-  in Icarus from unknown state: after three pclk cycles with rst_core_n low, the first read of STATUS
-  that the interface allows returns every bit known and CREDIT_ERR and CREDIT_STALL at 0, in three
-  orders of the resets (review row E-18). `check-powerup-x-damaged` shows it failing with rst_core_n low
-  for two pclk cycles (bits 2 to 4 unknown at the first read). The interface's power-up sentence now
-  names bits 2 to 4, whose synchronizers all lack a reset.
-- `make signoff` writes `runs/frozen.csv`, the [frozen] figures of both levels' `--record` runs, which
-  sign-off leaves out of `runs/signoff.csv` (checks/frozen_record.py, seen failing by
-  `check-frozen-record-damaged`).
-- The top's views follow the flat Liberty copies' script by content, so that a checkout laid anew over a
-  kept build folder does not rebuild them.
-- CI passed at commit 94807e5 in 606 s, and at commit cd55787 (the flow's fixes and these records) in
-  612 s.
-
-The next release run, release-9, starts from the commit after these. The targets table below still gives
-release 1.2's figures.
+The result port reset and the scan_en timing below change the laid-out design, so the current layout
+(tile-13, top-13) is built from synthesis, and CREDIT_STALL is in it as synthesized logic, not as
+rewired spares. The patch's scripts stay in the tree, outside the build and CI: flow/lutmm/patch.tcl,
+patch_procs.tcl and patch_final.tcl, flow/patch_layers.py, checks/base_check.py with
+checks/base/release-1.2.sha256, checks/frozen_record.py and the patch's run scripts under `runs/`. They
+run from the Makefile at commit 4462c54 (`make base`, `make top`, `make release` there).
 
 ## Release 1.2
 
@@ -353,10 +288,19 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 
 ### Open
 
-- Release 1.3:
-  - Release 1.3 is not released: release-8 failed the top's sign-off on the missing synthesized netlist
-    (fixed at 5cca8b2), and release-9 has not run. Until it passes, no commit is tagged release-1.3 and
-    the targets table gives release 1.2's figures.
+- Result port reset and scan_en (tile-13, top-13):
+  - No release run has built this layout: `make release` in a fresh clone takes about four and a half
+    hours and did not fit the session. The figures come from the working build's runs.
+  - core_reset's own flop still samples the synchronizer's asynchronously set level, as a reset
+    synchronizer's last stage does: one flop and one decision, whose resolution time was not analysed.
+  - No simulation of the final netlist with its delays, with rst_core_n stepped across the last 150 ps
+    before an edge while results flow, was run; the crossing check and the zero-delay bench stand for it.
+  - The specification's limits give the scan ports a functional budget (400 ps at the top), and the
+    tile's configuration gives scan_en 700 ps in func; with scan_en held at 0 there, its delay in the
+    functional constraints times nothing.
+  - route repair's reroute of a marker's net is written out in flow/lutmm/route_repair.tcl, apart from
+    the ECO's procedures in flow/lutmm/markers.tcl.
+- Release 1.3 (not released):
   - The bench cannot see at the ports which cycle the core's clear takes: it finds it from CREDIT_ERR's
     outcome, so a design in which the clear wins for both bits would pass it (E-15).
   - The E-24 case shows the credit's own cycle setting CREDIT_STALL only in its second part, which
@@ -367,15 +311,10 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     reset phases are chosen rather than swept, an unknown clock edge into a tile's clock gate latch is
     treated optimistically by the cell models, and RESULTS (whose Gray synchronizer also has no reset) is
     not read.
-  - The hand-off manifest of release 1.2 named release 1.1's runs (top-route-10, tile-l6-route-repair)
-    for its layouts; the defaults now name patch-1 and tile-spares-2.
-  - The patch's router also rewired 17 nets beside the 24 it changed, five clock nets among them, and
-    reached M6 and M7; a re-spin of release 1.2 needs 13 masks (M1 to M7, V1 to V6).
-  - After the fix the sequencer cluster has no inverter and no AOI22 left and the crossing cluster no
-    plain flop, so a second status bit of this kind needs another map (review row E-23).
-  - The tile's timing views (the base's) take the flat Liberty copies as order-only prerequisites, and
-    the copies' script is not in their hash, so a change of that script would not rebuild them; the
-    top's views now have it in theirs.
+  - No mutant of sign-off's draw touches the CREDIT_STALL logic.
+  - The tile's timing views take the flat Liberty copies as order-only prerequisites, and the copies'
+    script is not in their hash, so a change of that script would not rebuild them; the top's views
+    have it in theirs.
 - Release 1.2:
   - The spares' capacity is limited by kind: a per-lane fix of a 2:1 select takes 6 of the tile's 16 AO22,
     a status bit read over APB takes 3 flops and 8 gates over two clusters and two clocks, the top holds 6
@@ -383,13 +322,13 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
     bands are outside the reach rule (review rows E-1, E-4, E-9, E-13). No metal-only fix has been made
     with them yet.
   - `check-spares` traces each spare flop's clock through buffers and inverters rather than timing it.
-    It now takes a list of used spares (release 1.3).
+    It takes a list of used spares where a fix has used some.
   - `check-views-top` now needs 21 flat sessions (about 4 minutes and 7 GB each, three at a time) and
     the view sessions about 18 minutes each, side by side (release-7); at 5 fF its reference is the
     same bytes as the views' own figures.
   - Flat setup over the hierarchy is +5.3 ps at SS in release-7 (sign-off's top alone: +26.8 ps), set by
     act_valid into u_distributor.beat_q[1] through a hold delay cell, with the port's budget counted
-    from the tile registers' clock (release 1.3 section).
+    from the tile registers' clock (read on patch-1, `runs/patch.rst`).
   - The top's clock tree builder can leave a lone register at the far end of a long leaf: in top-route-12
     g_pair[1]'s command stage act_write_out[0] sits 65 µm from its leaf's driver, at 50.4 ps of slew at
     SS. Under the ECO's clock slew bar (55 ps at SS) nothing is done; over it, as in top-route-11, the
@@ -454,14 +393,13 @@ time.
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, the targets check (and its failure on a damaged copy), `signoff run --early` on both levels, the four-state reset, spine bound and clock gate checks with their damaged inputs |
 | `make tile` | the tile from RTL to GDS, LEF and SS, FF and TT Liberty (the Liberty from flat timing, `make tile-views`) |
-| `make base` | release 1.2 built from its commit (8409ba1) in `build/base`, with its kit linked and its tile copied into the build folder; run it first in a new build folder |
-| `make top` | the top of release 1.3: the base's stages through fill, the patch stage (STATUS.CREDIT_STALL from spares), the final stage and GDS |
-| `make signoff` | both levels from the checkout, `signoff run --record` at each level, the [frozen] figures of both runs copied into `runs/frozen.csv` (`make frozen-record`; `--record` writes only the main figures into `runs/signoff.csv`), `make handoff`, and every own check; fails unless both levels say SIGNOFF PASS, the hand-off writes its manifest and every own check passes |
-| `make release` | `make base`, `make signoff`, then `signoff run --release` at both levels, each in its own folder under `build/signoff_release`, while the own checks run; fails unless all four runs say SIGNOFF PASS and every own check passes |
-| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, the spare cells of both levels against their plan and the patch's list of used spares (`check-spares`), the rebuilt base against release 1.2's digests (`check-base`), the stall cases at RTL and on the final netlists (`check-stall-rtl`, `check-stall-gate`), STATUS after power-up on the final netlists (`check-powerup-x`), and each on a damaged input (`check-views-damaged`, `check-views-load-damaged`, `check-views-tile-damaged`, `check-spares-damaged`, `check-spares-used-damaged`, `check-base-damaged`, `check-patch-layers-damaged`, `check-stall-damaged`, `check-stall-damaged-gate`, `check-powerup-x-damaged` among them) |
+| `make top` | the top from RTL through placement, clock tree, routing, route repair, a two-round ECO, fill, the final stage and GDS, on the tile's views |
+| `make signoff` | both levels from the checkout, `signoff run --record` at each level, `make handoff`, and every own check; fails unless both levels say SIGNOFF PASS, the hand-off writes its manifest and every own check passes |
+| `make release` | `make signoff`, then `signoff run --release` at both levels, each in its own folder under `build/signoff_release`, while the own checks run; fails unless all four runs say SIGNOFF PASS and every own check passes |
+| `make own-checks` | the project's own checks: targets of both levels, scan flush, four-state reset, flat timing and clock, SLVT share, spine bound, clock gate bench, view read-back, the views against flat timing (`check-views-top`, `check-views-tile`), sustained run, the spare cells of both levels against their plan, with a list of used spares where a fix has used some (`check-spares`), the stall cases at RTL and on the final netlists (`check-stall-rtl`, `check-stall-gate`), STATUS after power-up on the final netlists (`check-powerup-x`), and each on a damaged input (`check-flat-timing-damaged` with scan_en held at 1 in shift, `check-views-damaged`, `check-views-load-damaged`, `check-views-tile-damaged`, `check-spares-damaged`, `check-spares-used-damaged` on a made-up fix, `check-stall-damaged`, `check-powerup-x-damaged` among them) |
 | `make top-views` | the top's abstract and its early and late Liberty views at SS, FF and TT from flat timing of both levels, the three corners side by side (`VIEW_JOBS`, 3) |
 | `make integration-power` | the project's own power of the workload's steady window at SS, TT and FF (`runs/power_corners.csv`) |
-| `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, Liberty with leakage (the top's early and late at SS, FF and TT), netlist, SPEF, the SDC of each mode, the spare cells of each level with the used ones marked (`lutmm_spares.tsv`, `lutmm_tile_spares.tsv`, written only when `check-spares` passes), the patch's used spares, rerouted nets and changed layers (`lutmm_patch_used.tsv`, `lutmm_patch_nets.txt`, `lutmm_patch_layers.tsv`), the power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
+| `make handoff` | `build/handoff/`: for the top and the tile, GDS (the top's with the tiles merged), LEF, Liberty with leakage (the top's early and late at SS, FF and TT), netlist, SPEF, the SDC of each mode, the spare cells of each level with the used ones marked (`lutmm_spares.tsv`, `lutmm_tile_spares.tsv`, written only when `check-spares` passes), the power figures (`power.csv`) and `MANIFEST.tsv` with each file's checksum, run and commit; the views are read back in sta first |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the
 integration notes (`integration.rst`) and the review table (`design_review.rst`). Run records are in
