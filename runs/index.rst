@@ -467,11 +467,12 @@ figure does not exist at that stage.
      - `Result port reset and scan_en timing <reset_scan_en.rst>`_
    * - top-13
      - top
-     - TOPROW
-     - TOPWNS
+     - ``make top THREADS=8`` from synthesis on tile-13's views: through route repair, one router marker
+       cleared there; the ECO reached the same marker in each run so far
+     - +25.6 (route repair)
      - 0
-     - TOPHOLD
+     - -0.04 (route repair)
      - 0
-     - TOPDRC
-     - TOPAREA
+     - 1 marker at the route stage, 0 after route repair
+     - 163,949 (design area with the tiles)
      - `Result port reset and scan_en timing <reset_scan_en.rst>`_
