@@ -468,7 +468,8 @@ figure does not exist at that stage.
    * - top-13
      - top
      - ``make top THREADS=8`` from synthesis on tile-13's views: through route repair, one router marker
-       cleared there; the ECO reached the same marker in each run so far
+       cleared there; the ECO failed in five runs on the same marker, the last after a fresh session's
+       reroute
      - +25.6 (route repair)
      - 0
      - -0.04 (route repair)

@@ -77,7 +77,10 @@ Runs
   moves the cell at a marker that stays before it fails.
 - The ECO now leaves a marker that its round's router cannot clear to a session of its own, which rips
   up the marker's nets on the round's written database and routes them again, as route repair did
-  (flow/lutmm/markers.tcl). Whether that clears top-13's marker is written below.
+  (flow/lutmm/markers.tcl). In top-13's fifth ECO run (22:24 to 22:51 UTC) that session also ended with
+  the marker at the same spot, so the ECO failed and the top has no final database yet. The kept-nets
+  rule did not apply there: net16737's pins changed in round 1 (its cells or their neighbours were
+  legalized again), so it was ripped up as before.
 
 Figures
 -------
@@ -121,8 +124,8 @@ top-13 through route repair (its own report on the route stage's extraction): se
 What was not run
 ----------------
 
-- The top's sign-off, its views and its own checks on the new RTL: the ECO had not finished when this
-  record was written.
+- The top's final stage, GDS, views, sign-off and own checks on the new RTL: the ECO fails on the marker
+  above, so none of them has run.
 - A simulation of the final netlist with delays, with rst_core_n stepped across the last 150 ps before
   an edge while results flow.
 - The crossing check's failure on the old RTL was run on the grid stage's netlist of the old RTL, not on

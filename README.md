@@ -111,11 +111,13 @@ flow's scan_en bound changed nothing in it; its sign-off changed only in the shi
 top's route stage ended with one M3 spacing marker between a scan_en distribution net and a VSS via
 stack in the spine; route repair now reroutes a marker's net (it cleared there), and the ECO reroutes
 the markers' neighbourhood and then moves the cell at a marker by ten sites where a marker stays.
-The top is not signed off on the new RTL yet. At this commit top-13 has been built through route
-repair (setup +25.6 ps, hold -0.04 ps on the route stage's extraction, 0 markers); its ECO, which repairs
-that hold and the input paths, reached the same marker in each of its runs so far
-(`runs/reset_scan_en.rst`). The top's figures in the targets table are release-7's, on release 1.2's
-RTL.
+The top is not signed off on the new RTL. top-13 has been built through route repair (setup +25.6 ps,
+hold -0.04 ps on the route stage's extraction, 0 markers). Its ECO, which repairs that hold and the
+input paths, failed in all five runs on the same M3 spacing marker between net16737 and the VSS via
+array, the last one after the marker's net was routed again in a fresh session
+(`runs/reset_scan_en.rst`). So the top has no final database, GDS, views or sign-off on the new RTL, and
+the top's figures in the targets table are release-7's, on release 1.2's RTL. CI passed at commit
+c4a2784 in 786 s (`.ci/run` in a fresh clone with an empty HOME).
 
 ## Release 1.3 (not released)
 
@@ -289,6 +291,16 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
 ### Open
 
 - Result port reset and scan_en (tile-13, top-13):
+  - The top is not laid out to the end on the new RTL: its ECO fails on one M3 spacing marker between
+    the scan_en net net16737 and a VSS VIA23 array under a power stripe at x = 503.7 µm, where a flop's
+    scan-enable pin runs under the array. Routing the net again alone, with its neighbours, with the
+    flop moved, under an M3 obstruction or in a fresh session did not clear it in the ECO, though route
+    repair's fresh session did. Not tried: keeping cells' pins out from under the stripes' rail via
+    arrays at placement, or carrying route repair's wire of the net through the ECO. The top's final
+    stage, GDS, views, sign-off and own checks on the new RTL have not run, and the committed views are
+    still release 1.3's patch-1 views.
+  - The ECO's kept-nets rule (flow/lutmm/eco_procs.tcl) did not hold net16737, whose pins changed in
+    round 1.
   - No release run has built this layout: `make release` in a fresh clone takes about four and a half
     hours and did not fit the session. The figures come from the working build's runs.
   - core_reset's own flop still samples the synchronizer's asynchronously set level, as a reset

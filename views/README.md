@@ -10,7 +10,8 @@ levels' final netlists with each level's parasitics, one sta session a corner (`
 flow/handoff.py adds each corner's leakage. flow/lutmm/abstract.tcl writes the abstract. The integration
 notes (Timing views) say how the views are made and read, and what checks/view_check.tcl found on them.
 
-They come from top-route-12: the top built at commit 2562712 from the floorplan on tile-spares-2, the
+The abstract comes from top-route-12, and the Liberty views from patch-1, release 1.3's metal-only fix on
+it (commit ebaa36c, `runs/patch.rst`), which left the abstract the same bytes. top-route-12 is the top built at commit 2562712 from the floorplan on tile-spares-2, the
 tile that the release run builds from the same commit, with its spare cells and 187-row spine, by a flow
 that times the tiles with their flat views. Its floorplan, placement, clock tree and routes through
 route repair are the same bytes as those of a release run started from the same commit (stopped at the
