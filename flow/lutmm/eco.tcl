@@ -7,9 +7,8 @@ source flow/lutmm/markers.tcl
 
 set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "stage"}]
 
-# Keep the route of each net that the route stage left with a marker and route repair routed clean alone,
-# unless its own pins change: ripped up beside a cell that the ECO touched and routed again among other
-# nets, top-13's scan_en net16737 met the same VSS via array at every try
+# Keep the route of each net that the route stage left with a marker and route repair routed again alone,
+# unless its own pins change, so that a round does not route it again among the nets that it rips up
 proc keep_marker_nets {} {
   set ::eco_kept_nets {}
   foreach marker [read_markers $::build/reports/route_drc.rpt] {

@@ -36,11 +36,8 @@ proc route_ripped_leaving_markers {stage drc_report} {
   puts "$stage: $message, left to a fresh session"
 }
 
-# In a fresh session, rip up the signal nets of each marker of a report and route them again
-# top-13's route stage and every ECO round left one M3 spacing marker between a scan_en net and a VSS via
-# array under a power stripe. Routed again in the session that made it, alone, with its neighbours, with
-# the nearest flop moved or under an obstruction, the marker came back at the same spot; in route repair's
-# fresh session the net alone routed clean. route_ripped fails on any marker that remains.
+# In a fresh session, rip up the signal nets of each marker of a report and route them again;
+# route_ripped fails on any marker that remains
 proc reroute_markers {stage drc_report} {
   if {![file exists $drc_report]} {
     puts "$stage: no router report $drc_report"

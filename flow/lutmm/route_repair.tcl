@@ -34,6 +34,11 @@ if {$markers > 0} {
   global_route -end_incremental
   puts "route: [llength $names] nets of the markers ripped up ([join $names {, }])"
   route_ripped route_repair $build/reports/route_repair_drc.rpt
+  # The stage's database starts from these wires, not from the route stage's
+  write_db $build/route_rerouted.odb
+  set routed_source $build/route_rerouted.odb
+} else {
+  set routed_source $build/route.odb
 }
 
 # Fail on any wire stub that the route stage left on a tile's outline
@@ -78,9 +83,10 @@ foreach line [split [read $report] "\n"] {
 close $report
 report_stage route_repair
 
-# Extraction dropped the router's patches, so apply the swaps to a fresh copy of the routed database
+# Extraction dropped the router's patches, so apply the swaps to a fresh copy of the routed database,
+# rerouted nets included
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/route.odb
+odb::read_db $routed $routed_source
 set routed_block [[$routed getChip] getBlock]
 set swaps 0
 foreach inst [$block getInsts] {
@@ -92,4 +98,5 @@ foreach inst [$block getInsts] {
 }
 puts "route_repair: $swaps cells swapped to a faster flavour"
 odb::write_db $routed $build/route_repair.odb
-puts "checkpoint $build/route_repair.odb"
+file delete -force $build/route_rerouted.odb
+puts "checkpoint $build/route_repair.odb from $routed_source"
