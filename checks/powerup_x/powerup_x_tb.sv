@@ -192,11 +192,12 @@ module powerup_x_tb;
       $finish;
     end
 
-    // Show that the registers start unknown
+    // Show that the registers start unknown, read at their flops' QN (the scan flop has no Q)
     #(ASSERT_NS);
-    $display("powerup_x: power-up at %0.3f ns: prdata %h, credit_stall %b, credit_stall_status %b", $realtime, prdata,
-             dut.credit_stall, dut.credit_stall_status);
-    if (prdata !== 32'hxxxx_xxxx || dut.credit_stall !== 1'bx || dut.credit_stall_status !== 1'bx) begin
+    $display("powerup_x: power-up at %0.3f ns: prdata %h, credit_stall QN %b, credit_stall_status QN %b", $realtime,
+             prdata, dut.\credit_stall$_SDFFE_PP0P_ .QN, dut.\credit_stall_status$_DFF_P_ .QN);
+    if (prdata !== 32'hxxxx_xxxx || dut.\credit_stall$_SDFFE_PP0P_ .QN !== 1'bx ||
+        dut.\credit_stall_status$_DFF_P_ .QN !== 1'bx) begin
       failure("a register is known at power-up, before any reset");
     end
 
