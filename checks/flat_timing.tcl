@@ -1,6 +1,8 @@
 # Flat timing across the hierarchy
 
+source [file join [file dirname [info script]] flat reference.tcl]
 source [file join [file dirname [info script]] flat load.tcl]
+flat_reference_report
 
 # Read the worst and the total negative slack
 # The SDC sets the 5% derates and the uncertainty, so nothing is added here.

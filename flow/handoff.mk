@@ -122,6 +122,8 @@ check-view-readback: $(FLAT_LIBRARIES)
 # Copy the folder as links, so that one file of a case can be replaced
 READBACK_DAMAGED := $(HANDOFF_WORK)/damaged
 define damaged_folder
+	@test -f $(HANDOFF)/power.csv -a -d $(HANDOFF)/lutmm -a -d $(HANDOFF)/lutmm_tile || \
+	  { echo "check-view-readback-damaged: FAIL, no hand-off folder at $(HANDOFF) to damage (make handoff)"; exit 1; }
 	@rm -rf $(READBACK_DAMAGED)/$(1)
 	@mkdir -p $(READBACK_DAMAGED)/$(1)/lutmm $(READBACK_DAMAGED)/$(1)/lutmm_tile
 	@for file in $(HANDOFF)/power.csv $(HANDOFF)/lutmm/* $(HANDOFF)/lutmm_tile/*; do \

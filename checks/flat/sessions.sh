@@ -29,7 +29,7 @@ for mode in $modes; do
 
     # Show the figures and judge the session
     # A session passes only with exit 0 and its own PASS line, so a crash or a cut log fails.
-    grep -E '^flat: .*(netlist|parasitics) ' "$log" | sed "s/^/  /"
+    grep -E '^flat: .*(netlist|parasitics|budgets count from|clock reference) ' "$log" | sed "s/^/  /"
     grep -E '^flat (timing|clock): .*(setup|registers|clock gates|clock slew|max slew|no SDC)' "$log" | sed "s/^/  /"
     if [ $status -eq 0 ] && grep -qx "flat: PASS $tag" "$log" && ! grep -q '^flat: FAIL' "$log"; then
       passed=$((passed + 1))

@@ -83,11 +83,10 @@ proc hold_through {pin} {
 }
 
 # Delay cells on input paths with little setup slack, made as small as hold allows
-# Port budgets count from a register at the mean clock arrival. At the top alone that is one of the
-# top's own registers; over the flat hierarchy it is a tile register, 39.4 ps later at SS on top-route-5,
-# where act_valid to u_distributor.beat_q[2] missed setup by 15.7 ps through an HB4 that the hold repair
-# had put on one branch of its cone. Each delay cell on the worst setup path of an input endpoint under
-# the setup bar takes the smallest size that keeps every path through it at least hold_margin of hold.
+# Hold repair puts delay cells on branches of an input's cone where setup is short too: on top-route-5,
+# act_valid to u_distributor.beat_q[2] went through an HB4 that hold repair had put there. Each delay cell
+# on the worst setup path of an input endpoint under the setup bar takes the smallest size that keeps
+# every path through it at least hold_margin of hold.
 proc mend_input_setup {setup_bar hold_margin} {
   set cells {}
   foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max $setup_bar \
