@@ -10,11 +10,12 @@ each level's parasitics, one sta session a corner (`make top-views`), and flow/h
 corner's leakage. flow/lutmm/abstract.tcl writes the abstract. The integration notes (Timing views) say
 how the views are made and read, and what checks/view_check.tcl found on them.
 
-They come from top-13 on tile-13, the layout of the current RTL (the result port register's reset and
-scan_en timed in shift, `runs/reset_scan_en.rst`), built in the working build from the files of commit
-0c20b8f and copied here after its `make top-views` and hand-off Liberty. The top's sign-off on that build
-(`make signoff-top`, `--record`) passed `rebuilt`, 7 of 7, against these files. No release run has built
-them from a fresh clone yet.
+They come from top-14 on tile-13, the layout of the current RTL (the result port register's reset and
+scan_en timed in shift, `runs/reset_scan_en.rst`) with the ECO's delay cells ahead of the tile input pins,
+built in the working build from the files of commit 40dfdd6 and copied here after its `make top-views`
+and hand-off Liberty. The LEF is the same bytes as top-13's. The top's first sign-off of that build
+failed `rebuilt` (1 of 7) against top-13's views, which these replace; the rerun after the copy is the
+one recorded.
 
 The `[[rebuilt]]` entries of `signoff/lutmm.toml` compare them with every later build's hand-off views,
 so a sign-off run fails when a rebuild changes what the chip received. Replace them only with a new
