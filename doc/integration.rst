@@ -10,9 +10,11 @@ macro: placement, routing, supplies, clocks, timing at the pins, resets, the acc
 software sequence that loads a configuration, scan, and the spare cells. The ports and registers themselves are specified
 in the Coaming-LUTMM interface specification.
 
-Figures below name the run or script that made them. The signed-off top is top-route-10, which keeps the
-placement, pins and power grid of top-route-7; figures measured on top-route-7 that depend only on those
-stand as they were, and the clock insertion is top-route-10's.
+Figures below name the run or script that made them. The signed-off top is top-14: top-13, laid out
+from synthesis on the current RTL with the floorplan, pins and power grid of top-route-7 (its LEF abstract
+is the same bytes as release 1.2's), with delay cells ahead of the tiles' input pins. Figures measured on
+top-route-7 or top-route-10 that depend only on those stand as they were; the clock insertion and the
+port timing are top-14's where they say so.
 
 .. include:: spec.rst
    :start-after: .. figures begin
@@ -159,13 +161,16 @@ Clocks
 clk_core enters at the southwest corner, beside the clock generator. Inside the macro, a trunk rises on M7
 to the spine and runs east on M6 to the sixteen tiles, and its insertion delay to every register of the
 macro, tiles included, is at most 595 ps at SS with at most 100 ps of skew. The macro is one sink of your
-tree. To match the sibling engines, deliver the edge to the macro's clk_core pin earlier than to the
-engines' own registers by the macro's mean insertion delay at the corner that you balance, and budget the
-spread around that mean as skew between the macro and its neighbours.
+tree. The port budgets below count from the mean clock arrival at the macro's own registers outside the
+tiles, which hold every register on a port path, so balance to that mean: deliver the edge to the
+macro's clk_core pin earlier than to the engines' own registers by it, at the corner that you balance,
+and budget the spread around it as skew between the macro and its neighbours. The mean over every
+register, tiles included, lies about 31 ps later at SS; balancing to that one instead takes those
+picoseconds from every input budget and gives them to the outputs.
 
 Insertion delay from the clk_core and pclk pins to the register clock pins, over the flat hierarchy of
-top-route-10 with its extracted parasitics (the project's flat clock check, checks/flat_clock.tcl, one
-session a corner; the mean by runs/clock_insertion.py from the same sessions' per-pin tables):
+top-14 with its extracted parasitics (the project's flat clock check, checks/flat_clock.tcl, one
+session a corner; the means by runs/clock_insertion.py from the same sessions' per-pin tables):
 
 .. list-table::
    :header-rows: 1
@@ -177,25 +182,35 @@ session a corner; the mean by runs/clock_insertion.py from the same sessions' pe
      - FF
      - Pins
    * - clk_core, every register, min to max
-     - 479.4 to 568.0 ps
-     - 382.8 to 463.4 ps
-     - 329.6 to 406.1 ps
-     - 91,090
-   * - clk_core, mean
-     - 534.1 ps
-     - 432.6 ps
-     - 376.9 ps
+     - 469.4 to 563.2 ps
+     - 380.4 to 459.8 ps
+     - 332.2 to 403.1 ps
+     - 91,898
+   * - clk_core, every register, mean
+     - 535.3 ps
+     - 433.7 ps
+     - 378.0 ps
      -
-   * - clk_core, skew
-     - 88.6 ps
-     - 80.5 ps
-     - 76.5 ps
+   * - clk_core, every register, skew
+     - 93.8 ps
+     - 79.4 ps
+     - 70.9 ps
+     -
+   * - clk_core, registers outside the tiles, min to max
+     - 469.4 to 523.8 ps
+     - 380.4 to 422.8 ps
+     - 332.2 to 367.1 ps
+     - 3,258
+   * - clk_core, registers outside the tiles, mean (the budgets' reference)
+     - 504.2 ps
+     - 406.2 ps
+     - 352.4 ps
      -
    * - pclk, every register, min to max
-     - 81.1 to 86.4 ps
-     - 58.6 to 63.7 ps
-     - 46.4 to 51.4 ps
-     - 163
+     - 79.7 to 86.6 ps
+     - 57.2 to 63.7 ps
+     - 44.9 to 51.3 ps
+     - 171
 
 The hand-off Liberty views carry the same insertion as clock tree path arcs on clk_core and pclk,
 counted from the pin rather than from the driver's input (see Timing views).
@@ -208,7 +223,8 @@ Port timing budgets
 ===================
 
 Each budget is the external delay that the macro allows, counted from the mean arrival of the clock at the
-macro's own registers. For an input it is the latest arrival of your signal at the pin after the clock
+macro's own registers outside the tiles (the table above; sign-off takes the same mean, with the tiles as
+macros). For an input it is the latest arrival of your signal at the pin after the clock
 edge, and for an output the time that your logic needs after the pin before the next edge. The minimum
 external delay is 0 for every port, for hold. The macro assumes a BUFx4_ASAP7_75t_R driver on every input
 and a load of 5 fF on every output; a stronger driver or a lighter load only helps. Time your side with
@@ -254,13 +270,15 @@ the macro's hand-off Liberty views (see Timing views).
      - held at 0
      - 3.0 ns
 
-Sign-off of top-route-7 met every other budget at SS, TT and FF in both modes with 5% OCV (setup
-+10.2 ps, hold +5.4 ps), with the mean arrival at the macro's own registers at 504.7 ps at SS, 406.6 ps
-at TT and 352.8 ps at FF for clk_core, and 81.8, 59.8 and 48.0 ps for pclk. scan_en is held at 0 in the
-functional mode and has no budget there. Its shift budget is timed to every scan-enable and clock gate
-SE pin from the constraints of commit 6184ce0 on; the tile's sign-off met its 3.5 ns with +4.38 ns at
-SS (tile-13), and the top's sign-off with it has not run yet. rst_core_n and presetn are
-asynchronous and have no budget. Drive each from a glitch-free source.
+Sign-off of top-14, with these budgets as the ports' input and output delays, met timing at SS, TT and
+FF in both modes with 5% OCV (func setup +27.3 ps, hold +5.6 ps). The mean clock arrival at the
+macro's registers outside the tiles was 505.5 ps at SS, 407.2 ps at TT and 353.2 ps at FF for clk_core,
+and 82.3, 60.0 and 47.9 ps for pclk (sign-off's port skew check, midway between early and late
+arrival). The project's flat timing of both levels' final netlists, with the budgets counted from the
+same mean, gives func setup +13.3 ps at SS (inside a tile) and hold +1.5 ps at FF (top-14). scan_en is held at 0 in the functional mode and has no budget there. In shift it is timed
+to every scan-enable and clock gate SE pin: the top met its 3.0 ns with +4.02 ns of setup at SS (top-14)
+and the tile its 3.5 ns with +4.38 ns (tile-13). rst_core_n and presetn are asynchronous and have no
+budget. Drive each from a glitch-free source.
 
 Timing views
 ============
@@ -276,7 +294,8 @@ Both views hold the same pins, pin capacitances, setup and hold constraints and 
 differ only in the clock-to-output arcs, which are the latest arrival at each output in the late view,
 for your setup checks, and the earliest in the early view, for your hold checks. A late view read alone
 serves both sides and makes your hold checks at the macro's outputs optimistic by the difference: at
-SS, 21 to 25 ps on the result port, 41 ps on wt_n_ready and 85 ps on act_ready.
+SS in top-13's views, 22 to 27 ps on the result port, up to 37 ps on wt_n_ready and up to 68 ps on
+act_ready.
 
 flow/lutmm/flat_views.tcl writes the views from flat timing of both levels' final netlists with each
 level's extracted parasitics, one sta session a corner (``make top-views``). The boundary is the
@@ -313,9 +332,14 @@ Derates
 
 The views carry no derate. Your timer derates the macro's arcs like those of any cell: a cell-delay
 derate scales its clock-to-output arcs, and its setup and hold constraints, being timing checks, stay as
-written unless you derate checks. This is how the project's sign-off of the macro times its sixteen
-tiles, whose views also carry no derate, under the top's 5% derates. The macro itself was signed off
-with 5% OCV against the port budgets above, and met them in flat timing over the hierarchy too.
+written unless you derate checks. So the derates inside the macro are left out of its inputs' setup and
+hold: with 5% on the macro's own delays, an input's hold constraint grows by about 5% of the clock
+insertion to the register that it reaches (about 17 to 20 ps at FF) and its setup constraint by about
+the same at the other end of the clock's delay. Keep that margin on your hold paths into the macro. The
+project's sign-off of the macro times its sixteen tiles through views of the same kind under the top's 5%
+derates; flat timing over the hierarchy, with the derates inside the tiles, read hold 13.4 ps under the
+top's figure at a tile pin (top-13, scan_in[143] into g_tile[11] at FF), so the top's flow keeps 20 ps of
+hold at every tile input pin.
 
 Clock tree paths
 ----------------

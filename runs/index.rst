@@ -467,13 +467,53 @@ figure does not exist at that stage.
      - `Result port reset and scan_en timing <reset_scan_en.rst>`_
    * - top-13
      - top
-     - ``make top THREADS=8`` from synthesis on tile-13's views: through route repair, one router marker
-       cleared there; the ECO failed in five runs on the same marker, the last after a fresh session's
-       reroute
-     - +25.6 (route repair)
+     - ``make top THREADS=8`` from synthesis on tile-13's views: the route stage left one marker, which
+       route repair's reroute cleared once it wrote its database from the rerouted wires (commit 0c20b8f;
+       five ECO runs before it failed on the marker); ECO round 1 shrank 66 of 133 delay cells, round 2
+       made no edit; GDS; SIGNOFF PASS under --record, 30 checks
+     - +27.3 (signoff)
      - 0
-     - -0.04 (route repair)
+     - +5.6 (signoff)
      - 0
-     - 1 marker at the route stage, 0 after route repair
-     - 163,949 (design area with the tiles)
+     - 1 marker at the route stage, 0 after route repair and the ECO; drc passes
+     - 4,414 top
      - `Result port reset and scan_en timing <reset_scan_en.rst>`_
+   * - top-14
+     - top
+     - top-13 from route repair (the same bytes) with the ECO keeping 20 ps of hold at every tile input
+       pin whose setup exceeds 60 ps (commit 40dfdd6): 999 delay cells in round 1, 16 in round 2, 0
+       markers; SIGNOFF PASS under --record, 30 checks, after its views were committed (the first run
+       failed rebuilt against top-13's)
+     - +27.3 (signoff)
+     - 0
+     - +5.6 (signoff)
+     - 0
+     - 1 marker at the route stage, 0 after route repair and the ECO; drc passes
+     - 4,473 top
+     - `Result port reset and scan_en timing <reset_scan_en.rst>`_
+   * - release-9
+     - both
+     - fresh clone of commit 80deb66, ``make release THREADS=8`` in an empty build folder: tile-13 and top-13
+       again, the same bytes as the working build's (SPEF date lines and the tile's global_route.odb
+       aside); SIGNOFF PASS under --record at both levels (27 and 30 checks) and under --release at the
+       tile (28); killed at 09:24 during the top's --release run and the own checks, both run again on its
+       build folder
+     - +27.3 top, +13.3 tile (signoff)
+     - 0
+     - +5.6 top, +2.3 tile (signoff)
+     - 0
+     - 0 judged (drc passes at both levels)
+     - 4,414 top, 5,161 tile
+     - `Release runs <release.rst>`_
+   * - release-10
+     - both
+     - fresh clone of commit 40dfdd6, ``make release THREADS=8`` in an empty build folder: tile-13 and top-14
+       to GDS, the same bytes as the working build's; stopped at the top's views, since the commit's
+       ``views/`` were top-13's
+     - -
+     - -
+     - -
+     - 0
+     - 0 at the route repair and ECO stages
+     - 4,473 top, 5,161 tile
+     - `Release runs <release.rst>`_

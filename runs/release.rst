@@ -505,3 +505,70 @@ copies' script by date, which rebuilt them after a new checkout; commit efb2c5b 
 What this run did not cover: it is not a release, since the top failed. Its runs/signoff.csv, which
 ``--record`` rewrote without the top's synth_cells, is not committed. make's log was kept outside the
 build folder and is not committed; the lines above are copied from it.
+
+
+release-9, commit 80deb66 (tile-13, top-13)
+===========================================
+
+A fresh clone of commit 80deb66, with ``build`` linked to an empty folder under /var/cache, run as ``make
+release THREADS=8``. Started at 06:15:45 UTC on 2026-12-29.
+
+Stage times (the databases' write times)::
+
+    tile  synthesis 06:16:49, global route 06:27:03, detailed route 07:02:59, final 07:05:18, GDS 07:06:26,
+          views 07:09:46
+    top   synthesis 07:15:51, placement 07:22:31, clock tree 07:25:42, global route 07:29:05, detailed
+          route 07:50:07, route repair 07:57:48, ECO round 1 08:06:42, ECO 08:09:18, final 08:10:26,
+          GDS 08:11:16, views by 08:29:14
+    sign-off  tile --record ended 08:33, top --record 08:56; hand-off manifest 09:01:31; from 09:01 the
+          own checks beside the --release runs (tile ended 09:12)
+
+Results:
+
+- Of 48 databases, netlists, DEF, GDS, route guides, views and SPEF files of both levels compared with
+  the working build's tile-13 and top-13 (cmp), 40 are the same bytes, six SPEF files differ only in
+  their date line and the tile's global_route.odb differs, as in every release since release-4; the
+  working build's tile abstract folder holds one FF Liberty file that this build does not write.
+- Sign-off's figures are the working build's: ``SIGNOFF PASS lutmm_tile: 27 passed`` (setup +13.266 ps,
+  hold +2.304 ps), ``SIGNOFF PASS lutmm: 30 passed`` (setup +27.252 ps, hold +5.616 ps, power
+  370.67 mW), and under ``--release`` ``SIGNOFF PASS lutmm_tile: 28 passed``.
+- Own checks, in order, until the run ended: targets of both levels and their damaged case, scan flush of
+  both levels and its two damaged cases, four-state reset and its damaged case, flat timing of the tile
+  (4 of 4) and flat clock of the tile (6 of 6) passed; flat timing of the top failed func SS, setup
+  -6.0 ps (act_valid into u_distributor.beat_q[0]), passed func FF (setup +175.3 ps, hold +2.3 ps), and
+  was in its shift SS session when the run ended.
+- The log ends at 09:24 with two lines ``Killed``: the top's flat shift SS session and the top's
+  ``--release`` run (at ir, 705 s in) stopped. What killed them was not recorded.
+
+The top's ``--release`` run was made again on the same build folder, from a new clone of 80deb66 with
+``build`` linked to it (``make signoff-release-top``, 14:34:30 to 15:33:06 UTC):
+``SIGNOFF PASS lutmm: 31 passed; not applicable: frozen, antenna, faults``, with the same figures.
+
+The flat timing failure came from the flat check's clock reference, not from the layout: in a flat
+session the SDC's at_mean_arrival counts the tiles' registers into the mean, which sign-off, with the
+tiles as macros, does not (``runs/reset_scan_en.rst``). With the check on sign-off's reference, top-13
+read hold -7.2 ps at FF over 309 inputs into three tiles, which led to top-14.
+
+
+release-10, commit 40dfdd6 (tile-13, top-14): stopped
+=====================================================
+
+A fresh clone of commit 40dfdd6, with ``build`` linked to an empty folder under /var/cache, run as ``make
+release THREADS=8``. Started at 15:32:14 UTC on 2026-12-29, beside the working build's ECO, views and
+sign-off of top-14 at eight threads, so its stage times are longer than release-9's.
+
+Stage times::
+
+    tile  synthesis 15:33:16, GDS 16:26:07
+    top   synthesis 16:35:48, detailed route 17:31:42, route repair 17:43:55, ECO 18:14:25, GDS 18:17:18
+
+The tile's final database, netlist, DEF and GDS and the top's route repair, ECO round 1, ECO, fill and
+final databases, GDS, netlist and DEF are the same bytes as the working build's top-14; the top's
+final.spef differs only in its date line (the rest of the file compared equal).
+
+The run was stopped at 18:28 UTC during the top's views, by ending its process group. Commit 40dfdd6
+still holds top-13's Liberty views under ``views/``, which the top's sign-off compares under
+``[[rebuilt]]``, so its top sign-off would have failed there, as the working build's first sign-off of
+top-14 did; and its three view sessions (about 9 GB each) left 9 GB of memory free beside the working
+build's sign-off. It is not a release: it shows that commit 40dfdd6 rebuilds top-14 from an empty folder
+to GDS, and nothing after that.

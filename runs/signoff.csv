@@ -3,7 +3,7 @@ lutmm,bench_reductions_per_cycle,1
 lutmm,bench_result_latency_cycles,15
 lutmm,bench_steady_from_ns,332.349
 lutmm,bench_steady_to_ns,812.733
-lutmm,cell_area_um2,4414.27
+lutmm,cell_area_um2,4473.41
 lutmm,core_area_um2,205038
 lutmm,die_area_um2,206079
 lutmm,excepted_endpoints,602
@@ -11,11 +11,11 @@ lutmm,exceptions,17
 lutmm,hold_slack_ns,0.005616
 lutmm,max_delays_ns,15.833
 lutmm,period_ns,0.83333
-lutmm,power_mw,370.675
+lutmm,power_mw,370.85
 lutmm,setup_slack_ns,0.027252
 lutmm,synth_cells,17860
 lutmm,timed_endpoints,29084
-lutmm,wire_length_um,422880
+lutmm,wire_length_um,422958
 lutmm_tile,bench_steady_from_ns,96.327
 lutmm_tile,bench_steady_to_ns,576.711
 lutmm_tile,cell_area_um2,5161.28

@@ -12,47 +12,46 @@ columns every B cycles.
 
 The routed tile (weight edge at the top, spine edge at the bottom); `runs/lutmm_tile_final.png` is the
 full-size picture, `runs/lutmm_place.png` the placed top and `runs/lutmm_final.png` the signed-off top
-(top-route-12, written by the recipe of `make runs/lutmm_final.png`, which on patch-1 writes the same
-bytes; the tile's pictures are
-tile-spares-2's, the same layouts as release-7's). `runs/lutmm_tile_small.png` is a copy
-scaled down by ImageMagick.
+(top-14, written by `make top-picture`). The tile's pictures are tile-spares-2's, the same layout bytes as
+release-7's and tile-13's. `runs/lutmm_tile_small.png` is a copy scaled down by ImageMagick.
 
 ## Targets and results
 
-The top's figures come from release-7, the release run of release 1.2, on release 1.2's RTL; the current
-RTL's top (top-13) is not signed off yet, and the tile's figures are also those of the current tile
-(tile-13, the same layout bytes), whose sign-off differs only where scan_en is now timed in shift
-(section below). Release-7 (`runs/release.rst`) was a fresh clone
-of commit 8409ba1 (tag `release-1.2`), with `build` linked to an empty folder, where `make release
-THREADS=8` built both levels from RTL to GDS and views, ran `signoff run --record` at each level (tile
-**SIGNOFF PASS**, 27 checks; top **SIGNOFF PASS**, 30 checks), wrote the hand-off folder, ran every own
-check (all passed) and ran `signoff run --release` at both levels (**SIGNOFF PASS**, 28 and 31 checks),
-from 18:18:59 to 22:04:05 UTC on 2026-12-27. The layouts are the same bytes as the working build's
-tile-spares-2 and top-route-12 (SPEF date lines aside), so those run names stand for the same layouts.
-Figures are in `runs/signoff.csv`; run records are in `runs/`, the spares, the spine's rows and the
-top's rebuild in `runs/eco_base.rst`. Release 1.1's figures stand beside them in the Release 1.2
-section and in `runs/release.rst` (release-6).
+The figures come from the working build of the current RTL: tile-13 and top-14, built from the files of
+commit 40dfdd6 (top-14 is top-13 with the ECO's delay cells ahead of the tile input pins, section below),
+with top-14's Liberty views committed under `views/` at commit 34c85b1. `make signoff-top` (`signoff
+run --record`) gave top **SIGNOFF PASS** (30 checks) after that commit; the tile's sign-off is tile-13's
+(**SIGNOFF PASS**, 27 checks; 28 under `--release`), and the tile is the same bytes. Release-10, a fresh
+clone of commit 40dfdd6 in an empty build folder, built tile-13 and top-14 to GDS the same bytes as the
+working build's and was stopped before sign-off, since that commit's views were still top-13's; no
+release run has signed off top-14 (Open). Release-9 (commit 80deb66) built
+top-13 from an empty folder and signed off both levels, under `--release` too; its own checks stopped at
+the flat timing failure described below (`runs/release.rst`). Figures are in `runs/signoff.csv`; run records are in `runs/`.
+Release 1.2's figures (release-7, on release 1.2's RTL) stand in the Release 1.2 section and
+`runs/release.rst`.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 34c85b1 in 782 s; the commits
+after it change only documents, run records, `runs/signoff.csv` and the top's picture.
 
 | target | limit | tile (routed) | top (routed) |
 |---|---|---|---|
-| clk_core | 1.2 GHz, 833.33 ps | setup +13.3 ps at SS | setup +26.8 ps (cmd_act_data[62] into g_pair[3]'s command stage), met at SS, TT and FF in both modes (release 1.1: +8.7 ps; `runs/margin.rst` names what limited it there) |
-| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.3 ps at FF (pair_data[313] into pair_data[311]'s scan input in the spine), met in both modes at every corner |
-| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 258.7 ps inside the tile | 491.5 to 567.5 ps at SS (340.2 to 406.9 at FF, 394.2 to 463.8 at TT), met (checks/flat_clock.tcl on sign-off's exports of both levels); the top's Liberty views give the same insertion from the pin as their clock tree paths |
-| clock skew, flat over the hierarchy | within 100 ps | 29.1 ps | 76.0 ps at SS, 66.7 ps at FF, 69.7 ps at TT, met; the top's own registers 36.1 ps at SS (sign-off: 36.3 ps); the clock gates, clocked ahead of their registers by design, stand apart (`runs/lutmm_route.rst`) |
-| flat timing over the hierarchy (own script) | setup and hold met, no pin over its slew or capacitance limit | setup +13.3 ps, hold +2.3 ps | func SS setup +5.3 ps, func FF hold +2.3 ps, shift met at SS and FF, no pin over a limit: met |
+| clk_core | 1.2 GHz, 833.33 ps | setup +13.3 ps at SS | setup +27.3 ps at SS (pair_data[141] into sum_data[167] in the spine's half 0), met at SS, TT and FF in both modes |
+| hold, SS and FF with 5% OCV | 8 ps uncertainty | +2.3 ps | +5.6 ps at FF (sum_data[82] into sum_data[69]'s scan input in the spine's half 1), met in both modes at every corner |
+| clock insertion, flat over the hierarchy | at most 595 ps at SS | 229.6 to 258.7 ps inside the tile | 469.4 to 563.2 ps at SS (332.2 to 403.1 at FF, 380.4 to 459.8 at TT), met (top-14, checks/flat_clock.tcl on sign-off's exports of both levels); the top's Liberty views give the same insertion from the pin as their clock tree paths |
+| clock skew, flat over the hierarchy | within 100 ps | 29.1 ps | 93.8 ps at SS, 70.9 ps at FF, 79.4 ps at TT, met (top-14); the top's own 3,258 clk_core registers 54.4 ps at SS (sign-off's clock skew: 53.9 ps), from u_spine.u_credit.east_q, the earliest; the clock gates, clocked ahead of their registers by design, stand apart |
+| flat timing over the hierarchy (own script), port budgets from sign-off's clock reference | setup and hold met, no pin over its slew or capacitance limit | setup +13.3 ps, hold +2.3 ps | func SS setup +13.3 ps (inside a tile), func FF hold +1.5 ps (scan_in[143] into g_tile[11]), shift SS setup +3,912.4 ps and hold +19.1 ps, shift FF hold +1.5 ps, no pin over a limit: met (top-14; top-13 read hold -7.2 ps at FF, section below) |
 | SLVT share | at most 28% of cells | 12.2% | 10.1% of the top's own cells, 12.1% over the hierarchy (checks/slvt_share.py) |
-| power, sign-off at TT in the sustained 1-bit run's steady window | | 21.32 mW (clock 2.90 mW) | 371.02 mW, each tile counted at 21.32 mW |
+| power, sign-off at TT in the sustained 1-bit run's steady window | | 21.32 mW (clock 2.90 mW) | 370.85 mW, each tile counted at 21.32 mW |
 | static IR drop, from the bump map, at that power | 0.5% tile, 2.5% top, 3% in all | 0.32% on VDD, 0.31% on VSS | 1.39% on VDD, 1.51% on VSS; 1.82% in all on the worst rail (feed points in `signoff/lutmm.power.toml`) |
 | die area | at most 9,966 um2 tile, 206,080 um2 top | 9,965.7 um2 | 206,078.9 um2 |
 | tile utilization and outline | 54%, about 1:1.7 | 54.6% with the spares (54.1% without, release 1.1), 76.9 x 129.6 um (1:1.69) | |
 | channels between tiles | at most 12 um | | 4.03 um, free of cells |
-| scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | 216 chains of 161 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
-| cells | planned at about 450,000 in all; LANES = 6 is the smallest allowed value | 34,251 placed, 368 of them spares | 16 x 34,251 + 32,277 = 580,293 in the final netlists, 345 of the top's own cells spares (counted by checks/slvt_share.py); the plan's estimate was low, see the specification's size section |
-| DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the top's route stage and ECO round 1 ended with 0 markers and no wire stub on a tile edge; round 2 made no edit |
-| spare cells | the specification's Late changes section: the planned mix, about 1% of each level's cells; each tile cell within 40 um of a full cluster, each of the top's own cells within 120 um | 368 in 16 clusters, every cell within 33.6 um of a full cluster (limit 40 um) | 345 in 15 clusters, within 102.0 um (limit 120 um) (`make check-spares`) |
-| bench coverage | at least 90% lines and branches | 100% lines (137 of 137), 100% branches (36 of 36) | 100% lines (431 of 431), 100% branches (155 of 155) |
+| scan chains | at most 500 flops, one clock | 13 chains of 416 to 423, flushed | 216 chains of 163 to 460 flops, all flushed in the final netlist (checks/scan_flush.py) |
+| cells | planned at about 450,000 in all; LANES = 6 is the smallest allowed value | 34,251 placed, 368 of them spares | 16 x 34,251 + 33,378 = 581,394 in the final netlists, 345 of the top's own cells spares (counted by checks/slvt_share.py); the plan's estimate was low, see the specification's size section |
+| DRC, LVS, router markers | none | 0 beyond stock, pass, 0 | drc, lvs, routing and parasitics pass; the top's route stage ended with one marker, which route repair's reroute of its net cleared; ECO round 1 (999 delay cells ahead of tile pins) and round 2 (16 more) each ended with 0 markers and no wire stub on a tile edge |
+| spare cells | the specification's Late changes section: the planned mix, about 1% of each level's cells; each tile cell within 40 um of a full cluster, each of the top's own cells within 120 um | 368 in 16 clusters, every cell within 33.6 um of a full cluster (limit 40 um) | 345 in 15 clusters, within 95.6 um (limit 120 um) (`make check-spares`) |
+| bench coverage | at least 90% lines and branches | 100% lines (137 of 137), 100% branches (36 of 36) | 100% lines (438 of 438), 100% branches (159 of 159) |
 | mutants | at least 85% caught | 30 of 30 | 29 of 30; the survivor, mutant 28, is not seen at the ports, and the project's own bench of the clock gate fails on its change (review row V-1) |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); also under `--release` (28 checks) | **SIGNOFF PASS** (30 checks); also under `--release` (31 checks) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (27 checks); also under `--release` (28 checks, release-9) | **SIGNOFF PASS** (30 checks, top-14); `--release` not run on top-14 (top-13 passed it with 31 checks, release-9) |
 | reductions per cycle, sustained 1-bit run | at least 1.0 | | 1.0, at RTL and on the final netlists of both levels (`make check-sustained-rtl`, `check-sustained-gate`) |
 | result latency | spine at most 5 cycles | | 15 cycles: input 4, tile 6, spine 5; every tile output reaches res_valid in 5 cycles (checks/spine_bound.py on the final netlist, and the sustained run's watcher) |
 
@@ -61,8 +60,8 @@ Sign-off measures power and static drop at both levels in the steady window of t
 workload run, counting each tile at the tile's own figure. The project's own flat figures of the same
 window, on top-route-10 (release 1.1), are 306.7, 366.3 and 481.8 mW for the macro at SS, TT and FF,
 and 17.65, 21.07 and 27.72 mW for one tile (`make integration-power`, `runs/power_corners.csv`); they
-were not made again for release 1.2. The drops are sign-off's ir check: the top's VDD 1.39% (9.70 mV) and
-VSS 1.51% (10.60 mV), the tile's 0.32% and 0.31% (2.26 and 2.17 mV).
+were not made again since. The drops are sign-off's ir check: the top's VDD 1.39% (9.7 mV) and VSS
+1.51% (10.6 mV), the tile's 0.32% and 0.31% (2.26 and 2.17 mV).
 `runs/workload_power.rst` compares them with release 1.0's.
 
 ## RTL freeze
@@ -79,7 +78,7 @@ specification's limits of each level:
 | tile | 76.896 x 129.600 um, from 54% utilization | 9,965.7 um2 |
 | die (top) | 645.732 x 319.140 um | 206,078.9 um2 |
 
-## Result port reset and scan_en timing (tile-13, top-13)
+## Result port reset and scan_en timing (tile-13, top-14)
 
 Two faults changed the laid-out design, so both levels were laid out again from synthesis, once, at
 commit 6184ce0 and the flow fixes after it (`runs/reset_scan_en.rst`):
@@ -99,25 +98,37 @@ commit 6184ce0 and the flow fixes after it (`runs/reset_scan_en.rst`):
   input delay and a multicycle of 12 clk_core periods). The project's flat timing check fails in shift
   where an SE pin has no timed path from scan_en (`check-flat-timing-damaged` holds it at 1).
 
-The tile's sign-off at commit ddd1ba8 and after (`make signoff-tile`, `--record`, **SIGNOFF PASS**, 27
-checks) times scan_en in shift to 5,514 SE pins (5,492 scan flops and 22 clock gates), with +4,378.8 ps of
-setup at SS against its 3.5 ns budget (scan_en to g_lane[0].u_lane.head_plane[7]'s SE); its timed
-endpoints rose from 22,340 to 27,854 and its exceptions fell from 2 to 1 (the case analysis), and every
-other figure is release-7's. The project's flat timing check reads the same +4,378.8 ps at SS and
-+5,136.2 ps at FF.
+Sign-off times scan_en in shift at both levels. The tile's (`make signoff-tile`, `--record`, **SIGNOFF
+PASS**, 27 checks) reaches 5,514 SE pins (5,492 scan flops and 22 clock gates) with +4,378.8 ps of setup
+at SS against its 3.5 ns budget (scan_en to g_lane[0].u_lane.head_plane[7]'s SE); its timed endpoints
+rose from 22,340 to 27,854 and its exceptions fell from 2 to 1 (the case analysis). The top's (`make
+signoff-top`, `--record`, **SIGNOFF PASS**, 30 checks, top-14) gives +4,016.3 ps at SS, +4,700.9 ps at TT
+and +5,100.9 ps at FF against its 3.0 ns budget, the worst into g_tile[15]'s scan_en pin through the tile's
+view; its timed endpoints rose from 25,676 (release-7) to 29,084 and its exceptions fell from 18 to 17.
+In shift, scan_en's paths to 163 SE pins of pclk registers fall under the constraints' 10 ns bound from
+clk_core to pclk and its hold false path (200 endpoints there, 37 in func, by sign-off's timing audit at
+SS), which accounts for most of the rise of the top's excepted endpoints from 272 to 602; the worst of
+those paths has +5,921.7 ps at SS.
 
 The tile came out the same bytes as release-7's (final database, GDS, netlist, DEF and views), so the
-flow's scan_en bound changed nothing in it; its sign-off changed only in the shift mode's figures. The
-top's route stage ended with one M3 spacing marker between a scan_en distribution net and a VSS via
-stack in the spine; route repair now reroutes a marker's net (it cleared there), and the ECO reroutes
-the markers' neighbourhood and then moves the cell at a marker by ten sites where a marker stays.
-The top is not signed off on the new RTL. top-13 has been built through route repair (setup +25.6 ps,
-hold -0.04 ps on the route stage's extraction, 0 markers). Its ECO, which repairs that hold and the
-input paths, failed in all five runs on the same M3 spacing marker between net16737 and the VSS via
-array, the last one after the marker's net was routed again in a fresh session
-(`runs/reset_scan_en.rst`). So the top has no final database, GDS, views or sign-off on the new RTL, and
-the top's figures in the targets table are release-7's, on release 1.2's RTL. CI passed at commit
-c4a2784 in 786 s (`.ci/run` in a fresh clone with an empty HOME).
+flow's scan_en bound changed nothing in it. The top (top-13) was laid out again from synthesis. Its route
+stage left one M3 spacing marker between a scan_en distribution net and a VSS via stack in the spine;
+route repair routes a marker's nets again and now writes its database from those wires (commit 0c20b8f),
+after which the ECO's rounds ended with 0 markers. `runs/reset_scan_en.rst` records the runs, including
+the five ECO runs that failed while route repair still wrote the route stage's wires.
+
+Top-13 passed sign-off, but the project's flat timing over the hierarchy failed it at func SS (setup
+-6.0 ps, act_valid into u_distributor.beat_q[0]). In a flat sta session the SDC's at_mean_arrival finds
+no macros and counts the port budgets from the mean over every register, the tiles' 88,640 among them,
+about 40 ps later at SS than sign-off's mean over the top's own registers. The flat check now counts them
+from sign-off's reference (checks/flat/reference.tcl), and the integration notes tell the integrator to
+balance to that mean, which they gave wrongly as the mean over every register. On that reference flat
+timing of top-13 read hold -7.2 ps at FF in both modes, over 309 weight and scan inputs into g_tile[3],
+g_tile[11] and g_tile[4] under 5 ps: the tile's views give each pin's hold without the derates inside the
+tile, so the top read those paths about 13 ps better than flat timing (+5.6 ps at worst). The top's ECO
+now keeps 20 ps of hold, on the views, at every tile input pin whose setup exceeds 60 ps, with a delay
+cell ahead of the pin (commit 40dfdd6): 999 cells in round 1 and 16 in round 2, 0 markers. That layout,
+top-14, is the one signed off below.
 
 ## Release 1.3 (not released)
 
@@ -129,7 +140,7 @@ sign-off on a missing synthesized netlist (`runs/patch.rst`, `runs/release.rst`)
 release-1.3.
 
 The result port reset and the scan_en timing below change the laid-out design, so the current layout
-(tile-13, top-13) is built from synthesis, and CREDIT_STALL is in it as synthesized logic, not as
+(tile-13, top-14) is built from synthesis, and CREDIT_STALL is in it as synthesized logic, not as
 rewired spares. The patch's scripts stay in the tree, outside the build and CI: flow/lutmm/patch.tcl,
 patch_procs.tcl and patch_final.tcl, flow/patch_layers.py, checks/base_check.py with
 checks/base/release-1.2.sha256, checks/frozen_record.py and the patch's run scripts under `runs/`. They
@@ -275,34 +286,45 @@ TT Liberty, signed off with every check; the top from RTL through placement, clo
 two-round ECO, fill and GDS (`make top`), signed off with every check, with flat timing and flat clock
 insertion and skew over the hierarchy met at SS, FF and TT; power and static drop signed off at the
 workload at both levels; the top's early and late views and the tile's views checked against flat
-timing; `make release`
-with the release bars at both levels; the own checks (scan flush, four-state reset, flat timing, flat
+timing; `make release` with the release bars at both levels (release-7, on release 1.2's RTL); the own
+checks (scan flush, four-state reset, flat timing, flat
 clock, SLVT share, spine bound, clock gate bench, view read-back, views against flat timing, sustained
 run), each seen to fail on a damaged input; the top's released LEF and Liberty views in `views/`, which
 `[[rebuilt]]` entries compare with every later build; CI in a clean clone. Release 1.2: spare cells
 in both levels to the specification's plan, checked by `make check-spares`; no wire stub on a tile edge
 at the top's route stage; the top's flow on the tile's flat views; the top's views checked at every
-load of their tables.
+load of their tables. Result port reset and scan_en: the result port register clears on core_reset, and
+scan_en is timed in shift at both levels, both levels laid out again and signed off (tile-13, top-14); flat timing over the hierarchy on sign-off's
+clock reference, with the top's ECO keeping 20 ps of hold at the tile input pins.
 
-sign-off's all_levels_cells (490,276) is not the placed count: it adds the logic cells of each level's
-synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,748 for the top), where
-573,642 counts the cells of the final netlists.
+sign-off's all_levels_cells (490,158 in top-14's sign-off) is not the placed count: it adds the logic
+cells of each level's synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,630
+for the top), where 581,394 counts the cells of the final netlists.
 
 ### Open
 
-- Result port reset and scan_en (tile-13, top-13):
-  - The top is not laid out to the end on the new RTL: its ECO fails on one M3 spacing marker between
-    the scan_en net net16737 and a VSS VIA23 array under a power stripe at x = 503.7 µm, where a flop's
-    scan-enable pin runs under the array. Routing the net again alone, with its neighbours, with the
-    flop moved, under an M3 obstruction or in a fresh session did not clear it in the ECO, though route
-    repair's fresh session did. Not tried: keeping cells' pins out from under the stripes' rail via
-    arrays at placement, or carrying route repair's wire of the net through the ECO. The top's final
-    stage, GDS, views, sign-off and own checks on the new RTL have not run, and the committed views are
-    still release 1.3's patch-1 views.
-  - The ECO's kept-nets rule (flow/lutmm/eco_procs.tcl) did not hold net16737, whose pins changed in
-    round 1.
-  - No release run has built this layout: `make release` in a fresh clone takes about four and a half
-    hours and did not fit the session. The figures come from the working build's runs.
+- Result port reset and scan_en (tile-13, top-14):
+  - No release run has signed off top-14: release-10 (commit 40dfdd6) rebuilt it to GDS the same bytes
+    and was stopped before its views, since that commit's `views/` were top-13's; the figures come from
+    the working build. Release-9 signed off top-13 under `--record` and `--release`.
+  - The tile's views give each input pin's hold and setup without the 5% derates inside the tile, so
+    the top's sign-off reads boundary paths into a tile better than flat timing does (13.4 ps of hold on
+    scan_in[143] into g_tile[11] at FF on top-13). The top's ECO keeps a 20 ps hold margin at the tile
+    pins instead of views that carry the derates; the top's own views are made the same way, and the
+    integration notes ask the integrator for that margin on paths into the macro.
+  - The ECO's input setup mend (delay cells made smaller on input paths under 50 ps of setup) runs after
+    the tile-pin hold mend and can take back part of its margin: in top-14's round 2 it shrank hold22740
+    on scan_in[143] from HB4 to HB2, leaving 15.7 ps of hold at the top into g_tile[11]'s pin, which
+    flat timing reads as +1.5 ps at FF, the block's thinnest hold figure.
+  - On top-14 the top's own checks ran and passed except these, which were not run on it:
+    check-views-top and the views' damaged cases, `make handoff` and the view read-back, and
+    `signoff run --release` (`runs/reset_scan_en.rst`). The tile's checks stand from tile-13, the same
+    bytes.
+  - The flat clock skew over the hierarchy is 93.8 ps at SS against the 100 ps limit (76.0 ps in
+    release-7): the top's own registers start at 469.4 ps (u_spine.u_credit.east_q) and the tiles'
+    latest end at 563.2 ps. Not traced.
+  - One flat timing session (top, shift, SS, on top-13) ended with a Tcl error at its slew summary line
+    ("expected integer but got \"over\""); the same session run again alone passed. Not traced.
   - core_reset's own flop still samples the synchronizer's asynchronously set level, as a reset
     synchronizer's last stage does: one flop and one decision, whose resolution time was not analysed.
   - No simulation of the final netlist with its delays, with rst_core_n stepped across the last 150 ps
@@ -310,7 +332,11 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
   - The specification's limits give the scan ports a functional budget (400 ps at the top), and the
     tile's configuration gives scan_en 700 ps in func; with scan_en held at 0 there, its delay in the
     functional constraints times nothing.
-  - route repair's reroute of a marker's net is written out in flow/lutmm/route_repair.tcl, apart from
+  - The route stage's router can reach a scan flop's SE pin, an M2 bar along the cell's top edge, with a
+    VIA23 under a power stripe's via stack, whose M3 pad then breaks spacing to the stack (top-13's one
+    route marker). Route repair routes such a net again; nothing keeps pin access out from under the
+    stacks at placement or global routing.
+  - Route repair's reroute of a marker's net is written out in flow/lutmm/route_repair.tcl, apart from
     the ECO's procedures in flow/lutmm/markers.tcl.
 - Release 1.3 (not released):
   - The bench cannot see at the ports which cycle the core's clear takes: it finds it from CREDIT_ERR's
@@ -338,9 +364,11 @@ synthesised netlist, buffers and ties aside (16 x 29,533 for the tiles and 17,74
   - `check-views-top` now needs 21 flat sessions (about 4 minutes and 7 GB each, three at a time) and
     the view sessions about 18 minutes each, side by side (release-7); at 5 fF its reference is the
     same bytes as the views' own figures.
-  - Flat setup over the hierarchy is +5.3 ps at SS in release-7 (sign-off's top alone: +26.8 ps), set by
+  - Flat setup over the hierarchy was +5.3 ps at SS in release-7 (sign-off's top alone: +26.8 ps), set by
     act_valid into u_distributor.beat_q[1] through a hold delay cell, with the port's budget counted
-    from the tile registers' clock (read on patch-1, `runs/patch.rst`).
+    from a tile register's clock (read on patch-1, `runs/patch.rst`): the flat check then took the mean
+    over every register, the tiles' included, where sign-off takes the top's own registers. The check
+    now uses sign-off's reference; release 1.2's layouts were not timed flat again with it.
   - The top's clock tree builder can leave a lone register at the far end of a long leaf: in top-route-12
     g_pair[1]'s command stage act_write_out[0] sits 65 µm from its leaf's driver, at 50.4 ps of slew at
     SS. Under the ECO's clock slew bar (55 ps at SS) nothing is done; over it, as in top-route-11, the
