@@ -320,6 +320,13 @@ for the top), where 581,394 counts the cells of the final netlists.
     check-views-top and the views' damaged cases, `make handoff` and the view read-back, and
     `signoff run --release` (`runs/reset_scan_en.rst`). The tile's checks stand from tile-13, the same
     bytes.
+  - The working build's stage hashes moved while the own checks ran: the top's floorplan-through-route
+    databases carry write times of 19:02 to 19:40 UTC and their hashes 18:55, though no own check's log
+    shows a rebuild; those databases are the same bytes as release-10's. A `make handoff` and `make
+    check-views-top` started after the landing commit found the ECO stage's inputs changed and began the
+    ECO again; both were stopped (its eco_1.odb was overwritten; eco.odb, final.odb, the GDS and sign-off's
+    exports are top-14's). Which run rewrote the hashes, and why the ECO's hash differed from the one that
+    `make top` wrote at 15:31, was not traced; so the hand-off and check-views-top were not run on top-14.
   - The flat clock skew over the hierarchy is 93.8 ps at SS against the 100 ps limit (76.0 ps in
     release-7): the top's own registers start at 469.4 ps (u_spine.u_credit.east_q) and the tiles'
     latest end at 563.2 ps. Not traced.
